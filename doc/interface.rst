@@ -441,6 +441,8 @@ At 1228.8 Mbit/s the IQ word is the received 16-bit word. At 614.4 Mbit/s it
 is the received byte in ``dl_iq_data[7:0]`` and ``dl_iq_data[15:8]`` is 0.
 Valid words appear only while the receive framer holds hyperframe sync and
 after its first hyperframe start. Data is 0 whenever valid is 0.
+``dl_iq_clk`` starts after the chip reset and keeps running through a
+``SOFT_RESET[1]``, in which valid, frame and data fall where it next falls.
 
 The phase of ``dl_iq_clk`` is set at each hyperframe start. When it has to
 move, ``dl_iq_clk`` stays high for one extra ``clk_core`` cycle, so no pulse

@@ -207,7 +207,8 @@ gives what each reset alone does, seen from the pins. Registers in
        path. The startup state machine returns to A, so the PHY's
        ``tx_enable`` and ``rx_enable`` are low. Queued HDLC and Ethernet
        frames are lost, and ``HDLC_COUNTERS`` and the Ethernet counters clear.
-       ``dl_iq_valid``, ``dl_iq_clk`` and ``rmii_tx_en`` stay low.
+       ``dl_iq_valid`` and ``rmii_tx_en`` stay low. ``dl_iq_clk`` keeps
+       running, and the downlink outputs clear where it next falls.
      - Startup runs again from B if ``LINK_EN`` is set.
    * - ``ul_iq_clk`` (``SOFT_RESET[2]``)
      - Both sides of the uplink FIFO are reset and uplink words are dropped.

@@ -16,7 +16,9 @@ SRAMS = RM_IHPSG13_1P_512x16_c2_bm_bist \
 
 export ADDITIONAL_LEFS = $(foreach ram,$(SRAMS),$(SRAM_DIR)/lef/$(ram).lef) \
                          $(PROJECT_DIR)/views/serdes_phy.lef
-export ADDITIONAL_GDS = $(foreach ram,$(SRAMS),$(SRAM_DIR)/gds/$(ram).gds)
+# The PHY's layout view holds its pins and fill, written by flow/flow.mk
+export ADDITIONAL_GDS = $(foreach ram,$(SRAMS),$(SRAM_DIR)/gds/$(ram).gds) \
+                        $(WORK_HOME)/views/serdes_phy.gds
 export ADDITIONAL_SLOW_LIBS = $(foreach ram,$(SRAMS),$(SRAM_DIR)/lib/$(ram)_slow_1p08V_125C.lib) \
                               $(PROJECT_DIR)/views/serdes_phy_slow_1p08V_125C.lib \
                               $(PROJECT_DIR)/views/sg13g2_IOPadAnalog.lib
@@ -28,7 +30,7 @@ export ADDITIONAL_FAST_LIBS = $(foreach ram,$(SRAMS),$(SRAM_DIR)/lib/$(ram)_fast
                               $(PROJECT_DIR)/views/serdes_phy_fast_1p32V_m40C.lib \
                               $(PROJECT_DIR)/views/sg13g2_IOPadAnalog.lib
 export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
-export GDS_ALLOW_EMPTY = serdes_phy|RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
 # Corners
 # Repair sees both sign-off corners, and synthesis maps against the slow one.

@@ -4,9 +4,9 @@ FLOW_THREADS ?= 8
 FLOW_WORK ?= build/flow
 FLOW_VARIANT ?= base
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/amaryllis/$(FLOW_VARIANT)
-# The platform's own GDS_ALLOW_EMPTY would override the design's, and the PHY black box
-# has no layout of ours, so the list is given on the command line.
-ALLOW_EMPTY = serdes_phy|RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+# The platform's own GDS_ALLOW_EMPTY would override the design's, and some subcells of
+# the kit's SRAMs are empty in its GDS, so the list is given on the command line.
+ALLOW_EMPTY = RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
   NUM_CORES=$(FLOW_THREADS) FLOW_VARIANT=$(FLOW_VARIANT) GDS_ALLOW_EMPTY='$(ALLOW_EMPTY)'
@@ -14,9 +14,13 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 .PHONY: flow-synth flow-floorplan flow-place flow-cts flow-route flow-final flow-gds flow-image flow-clean flow-sources
 
 # Copy of the RTL that changes only where the content does (no timestamps kept)
+# and the PHY's layout view
 flow-sources:
-	mkdir -p $(FLOW_WORK)/src/rtl
+	mkdir -p $(FLOW_WORK)/src/rtl $(FLOW_WORK)/views
 	rsync -rc --delete rtl/ $(FLOW_WORK)/src/rtl/
+	cd views && $(PYTHON_EXE) serdes_phy_gds.py $(CURDIR)/$(FLOW_WORK)/views/serdes_phy.new.gds
+	cmp -s $(FLOW_WORK)/views/serdes_phy.new.gds $(FLOW_WORK)/views/serdes_phy.gds \
+	  || mv $(FLOW_WORK)/views/serdes_phy.new.gds $(FLOW_WORK)/views/serdes_phy.gds
 
 # Synthesis through global placement, the flow's part of CI
 flow-place: flow-sources

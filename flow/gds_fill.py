@@ -1,4 +1,4 @@
-# Seal ring into the top cell, Activ fill and the PHY's fill keep-out
+# Seal ring into the top cell, Activ, GatPoly and metal fill, and the PHY's fill keep-out
 #
 #   klayout -zz -r flow/gds_fill.py -rd input=SEALED.gds -rd output=OUT.gds
 
@@ -12,6 +12,18 @@ CELL_MARGIN_UM = 1.5
 SEAL_MARGIN_UM = 5.0
 SQUARE_UM = 3.4
 PITCH_UM = 5.0
+POLY_WIDTH_UM = 1.1
+POLY_SPACE_UM = 0.8
+POLY_INSET_UM = 0.2
+POLY_END_CAP_UM = 0.2
+METALS = {"Metal2": (10, "vertical"), "Metal3": (30, "horizontal"),
+          "Metal4": (50, "vertical"), "Metal5": (67, "horizontal")}
+STRIP_WIDTH_UM = 1.0
+STRIP_LENGTHS_UM = [4.0, 1.5]
+STRIP_INSET_UM = 0.25
+METAL_SPACE_UM = 0.45
+MACRO_MIN_UM = 20.0
+MACRO_MARGIN_UM = 2.0
 
 layout = pya.Layout()
 layout.read(input)
@@ -33,6 +45,7 @@ for inst in list(top.each_inst()):
         layout.prune_cell(seal_cell, -1)
 
 activ_fill = layout.layer(1, 22)
+poly_fill = layout.layer(5, 22)
 edge_seal = layout.layer(39, 0)
 no_metal_fill = layout.layer(160, 0)
 
@@ -45,11 +58,12 @@ if frame.is_empty():
     sys.exit(1)
 
 # Placed cells and the PHY keep-out
-# The PHY is an empty black box in the layout, so its outline comes from its LEF.
+# The PHY's outline comes from its LEF, since its layout view holds only pins and fill.
 with open(PHY_LEF) as lef:
     width, height = next(line.split()[1:4:2] for line in lef if line.split()[:1] == ["SIZE"])
 phy_outline = pya.Box(0, 0, units(float(width)), units(float(height)))
 cells = pya.Region()
+macros = pya.Region()
 keep_out = pya.Region()
 for inst in top.each_inst():
     if inst.cell.name == "serdes_phy":
@@ -58,25 +72,67 @@ for inst in top.each_inst():
         keep_out.insert(box.enlarged(units(KEEP_OUT_UM), units(KEEP_OUT_UM)))
     else:
         cells.insert(inst.bbox())
+    box = inst.bbox()
+    if inst.cell.name == "serdes_phy" or box.width() > units(MACRO_MIN_UM) or box.height() > units(MACRO_MIN_UM):
+        macros.insert(box)
 if keep_out.is_empty():
     print("error: no serdes_phy instance in the layout")
     sys.exit(1)
 cells.merge()
+macros.merge()
 
-# Activ fill
-# The kit's 3.4 um squares on a 5 um pitch, only where no cell stands, because a device
-# layer must not overlap a placed cell
+# Activ and GatPoly fill
+# The kit's 3.4 um Activ squares on a 5 um pitch, only where no cell stands, because a
+# device layer must not overlap a placed cell. The cells alone give 10% GatPoly against
+# the 15% that the die needs, so two GatPoly strips cross each square, 0.18 um past
+# its edges (at least 0.18 um in the kit's fill rules).
 square = layout.create_cell("activ_fill_square")
 margin = units((PITCH_UM - SQUARE_UM) / 2.0)
 square.shapes(activ_fill).insert(pya.Box(margin, margin, margin + units(SQUARE_UM), margin + units(SQUARE_UM)))
+for strip in range(2):
+    y0 = margin + units(POLY_INSET_UM + strip * (POLY_WIDTH_UM + POLY_SPACE_UM))
+    square.shapes(poly_fill).insert(pya.Box(margin - units(POLY_END_CAP_UM), y0,
+                                            margin + units(SQUARE_UM + POLY_END_CAP_UM),
+                                            y0 + units(POLY_WIDTH_UM)))
 region = frame - cells.sized(units(CELL_MARGIN_UM)) - keep_out
 top.fill_region(region, square.cell_index(), pya.Box(0, 0, units(PITCH_UM), units(PITCH_UM)), None)
 placed = sum(max(inst.na, 1) * max(inst.nb, 1) for inst in top.each_inst()
              if inst.cell_index == square.cell_index())
 print(f"activ fill: {placed} squares in {region.area() * dbu * dbu / 1e6:.3f} mm2 of free area")
 
+# Metal fill
+# The kit's metal filler left Metal2 to Metal4 at 14 to 25% in the 800 um windows
+# beside the PHY, because its squares need a few um clear between the routes. These
+# are strips of the least width (1 um) along each layer's routing direction, 0.7 um
+# from the wires (0.42 in the rules), first long and then short ones in what is left.
+# They stay off macros and pads, whose own layouts carry their metal.
+metal_free = frame - macros.sized(units(MACRO_MARGIN_UM)) - keep_out
+for name, (number, direction) in METALS.items():
+    wires = pya.Region()
+    for datatype in (0, 2, 23, 24):
+        index = layout.find_layer(number, datatype)
+        if index is not None:
+            wires += pya.Region(top.begin_shapes_rec(index))
+    free = metal_free - wires.sized(units(METAL_SPACE_UM))
+    placed = 0
+    for length in STRIP_LENGTHS_UM:
+        across = (STRIP_WIDTH_UM + 2 * STRIP_INSET_UM, length + 2 * STRIP_INSET_UM)
+        size = across if direction == "vertical" else across[::-1]
+        tile = layout.create_cell(f"{name.lower()}_fill_{length:g}")
+        inset = units(STRIP_INSET_UM)
+        tile.shapes(layout.layer(number, 22)).insert(
+            pya.Box(inset, inset, units(size[0]) - inset, units(size[1]) - inset))
+        left = pya.Region()
+        top.fill_region(free, tile.cell_index(), pya.Box(0, 0, units(size[0]), units(size[1])),
+                        None, left, pya.Vector(0, 0), None)
+        placed += sum(max(inst.na, 1) * max(inst.nb, 1) for inst in top.each_inst()
+                      if inst.cell_index == tile.cell_index())
+        free = left
+    print(f"{name} fill: {placed} strips")
+
 # Metal fill keep-out
-# NoMetFiller keeps the kit's metal filler out of the PHY keep-out.
+# NoMetFiller keeps the kit's filler, which adds TopMetal1 and TopMetal2, out of the PHY
+# keep-out.
 for polygon in keep_out.each():
     top.shapes(no_metal_fill).insert(polygon)
 

@@ -557,6 +557,7 @@ module amaryllis_core
   // IQ buses
   iq_downlink u_iq_downlink (
     .clk           (clk_core),
+    .rst_host_n    (rst_host_n),
     .rst_n         (rst_core_n),
     .scan_en       (scan_en),
     .rx_word       (rx_word),

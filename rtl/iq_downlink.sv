@@ -3,9 +3,12 @@
 // straight to the output registers, which load on the clk_core edge where
 // dl_iq_clk falls. The control word's slot is the one slot per basic frame
 // without valid. Each hyperframe start sets the phase of the dl_iq_clk
-// toggle flop, so the latency is the same at every link-up.
+// toggle flop, so the latency is the same at every link-up. The forwarded
+// clock runs on through a link datapath reset (rst_n, SOFT_RESET[1]), which
+// clears the outputs where it falls, so that reset never cuts a pulse short.
 module iq_downlink (
   input  logic        clk,
+  input  logic        rst_host_n,
   input  logic        rst_n,
   input  logic        scan_en,
 
@@ -28,17 +31,25 @@ module iq_downlink (
   // Forwarded clock
   // A wrong phase at a hyperframe start is corrected by holding dl_iq_clk
   // high for one more cycle, so the FPGA never sees a short pulse.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_host_n) begin
+    if (!rst_host_n) begin
       dl_iq_clk <= 1'b0;
-      phased_q <= 1'b0;
     end else begin
       dl_iq_clk <= rx_hf_start | ~dl_iq_clk;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phased_q <= 1'b0;
+    end else begin
       phased_q <= rx_hf_sync & (phased_q | rx_hf_start);
     end
   end
 
   // Output registers
+  // In a link datapath reset word_ok is 0, so they clear where dl_iq_clk
+  // next falls.
   assign load = dl_iq_clk & ~rx_hf_start;
   assign word_ok = phased_q & rx_hf_sync & (rx_word_index != 4'd0);
 
@@ -49,8 +60,8 @@ module iq_downlink (
     .gclk        (out_gclk)
   );
 
-  always_ff @(posedge out_gclk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge out_gclk or negedge rst_host_n) begin
+    if (!rst_host_n) begin
       dl_iq_data <= '0;
       dl_iq_valid <= 1'b0;
       dl_iq_frame <= 1'b0;
@@ -63,7 +74,7 @@ module iq_downlink (
 
   // The dl_iq ports carry a multicycle hold exception, which holds only while
   // the output registers change exactly where dl_iq_clk falls.
-  dl_load_phase : assert property (@(posedge clk) disable iff (!rst_n)
+  dl_load_phase : assert property (@(posedge clk) disable iff (!rst_host_n)
     !$changed({dl_iq_data, dl_iq_valid, dl_iq_frame}) || $fell(dl_iq_clk));
 
 endmodule
