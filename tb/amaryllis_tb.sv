@@ -177,11 +177,15 @@ module amaryllis_tb;
     end
   end
 
+  // The RMII clock stops low while rmii_clock_on is 0 and resumes on its grid
+  bit rmii_clock_on = 1'b1;
+
   initial begin
     #1.37;
     forever begin
       #10.0;
-      rmii_ref_clk = ~rmii_ref_clk;
+      if (rmii_clock_on || rmii_ref_clk)
+        rmii_ref_clk = ~rmii_ref_clk;
     end
   end
 

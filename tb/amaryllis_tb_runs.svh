@@ -136,6 +136,44 @@
       wait_cycles(32);
   endtask
 
+  // HDLC flags in any bit phase
+  function automatic bit is_flag_word(logic [15:0] value, bit wide);
+    for (int phase = 0; phase < 8; phase++) begin
+      logic [31:0] flags = 32'h7E7E_7E7E >> phase;
+      if (value == (wide ? flags[15:0] : {8'h00, flags[7:0]}))
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Watches the control words of both channels for a while from now, with
+  // nothing queued in either: every HDLC word must be flags and every
+  // Ethernet word /I/
+  task automatic check_idle_channels(int pointer, bit wide, int cycles, string what);
+    int counts[256];
+    int hdlc_words = 0;
+    int eth_words = 0;
+    for (int position = 0; position < 256; position++)
+      counts[position] = u_rec.rx_cw_count[position];
+    wait_cycles(cycles);
+    for (int position = 0; position < 256; position++) begin
+      int ns = position % 64;
+      if (u_rec.rx_cw_count[position] == counts[position])
+        continue;
+      if (ns == 1) begin
+        hdlc_words++;
+        check(is_flag_word(u_rec.rx_cw[position], wide),
+              $sformatf("%s: X=%0d sent 0x%04h, not HDLC flags", what, position, u_rec.rx_cw[position]));
+      end else if (ns >= pointer) begin
+        eth_words++;
+        check_equal(u_rec.rx_cw[position], wide ? 16'hFFFF : 16'h00FF,
+                    $sformatf("%s: X=%0d, not Ethernet /I/", what, position));
+      end
+    end
+    check(hdlc_words > 0 && eth_words >= 16,
+          $sformatf("%s: %0d HDLC and %0d Ethernet words checked", what, hdlc_words, eth_words));
+  endtask
+
   // Loss of hyperframe sync, polled
   task automatic wait_no_sync(int timeout_cycles, string what);
     longint unsigned limit = cycle + timeout_cycles;
@@ -206,8 +244,10 @@
     wait_cycles(HYPERFRAME);
     steady_start();
 
-    for (int i = 0; i < 6; i++)
-      eth_from_link(ethernet_frame(64 + 29 * i, 100 + i));
+    // 22 frames from the link, so that queues 2 and 3 each take 11 and use
+    // more than the first ten entries of their descriptor rings
+    for (int i = 0; i < 22; i++)
+      eth_from_link(ethernet_frame((i < 6) ? 64 + 5 * i : 64, 100 + i));
     for (int i = 0; i < 3; i++)
       hdlc_from_link(hdlc_payload(4 + 2 * i, 10 + i));
     for (int i = 0; i < 6; i++)
@@ -229,8 +269,8 @@
     check_equal(hdlc_to_link_expected.size(), 0, "HDLC frames from the host still missing on the link");
     check_equal(hdlc_to_host_expected.size(), 0, "HDLC frames from the link still missing at the host");
     reg_expect(REG_ETH_RMII_RX, '1, 6, "ETH_RMII_RX");
-    reg_expect(REG_ETH_LINK_RX, '1, 6, "ETH_LINK_RX");
-    reg_expect(REG_ETH_TX_COUNT, '1, {16'd6, 16'd6}, "ETH_TX_COUNT");
+    reg_expect(REG_ETH_LINK_RX, '1, 22, "ETH_LINK_RX");
+    reg_expect(REG_ETH_TX_COUNT, '1, {16'd6, 16'd22}, "ETH_TX_COUNT");
     reg_expect(REG_HDLC_COUNTERS, '1, 3, "HDLC_COUNTERS");
     check_equal(ticks, 1, "tick_10ms pulses");
   endtask
@@ -249,6 +289,10 @@
     u_rec.hdlc_rate = 3'd1;
     u_rec.pointer = 6'd32;
     relink(1'b0, 3, 20, 0.5);
+    for (int xs = 0; xs < 4; xs++) begin
+      reg_write(CW_TX_TABLE + 64 * xs + 1, 32'h0000_0000);
+      reg_write(CW_TX_TABLE + 64 * xs + 40, 32'h0000_0000);
+    end
     reg_write(REG_IRQ_STATUS, '1);
     reg_write(REG_IRQ_ENABLE, 32'h0001);
     check(spi_irq_n, "spi_irq_n low with no enabled event");
@@ -263,13 +307,18 @@
     check(cycle >= enabled_at + RATE_SEARCH_CYCLES && cycle <= enabled_at + RATE_SEARCH_CYCLES + 24,
           $sformatf("rate_sel toggled %0d cycles after the LINK_EN write, not 32768 after entry to B", cycle - enabled_at));
 
-    // States B to F in order
+    // States B to F in order. State E lasts one hyperframe, and it is seen
+    // at most 1,900 cycles after it starts, so the next 2,100 cycles lie in
+    // E, where both channels already carry their idle codes.
     states_seen.push_back(STATE_B);
     while (states_seen[states_seen.size() - 1] != STATE_F && cycle < enabled_at + 16 * HYPERFRAME) begin
       wait_cycles(1500);
       read_state();
-      if (state_now != states_seen[states_seen.size() - 1])
+      if (state_now != states_seen[states_seen.size() - 1]) begin
         states_seen.push_back(state_now);
+        if (state_now == STATE_E)
+          check_idle_channels(32, 1'b0, 2100, "C&M channels in state E");
+      end
     end
     check(states_seen.size() == 5 && states_seen[0] == STATE_B && states_seen[1] == STATE_C && states_seen[2] == STATE_D
           && states_seen[3] == STATE_E && states_seen[4] == STATE_F,
@@ -362,6 +411,9 @@
     for (int i = 0; i < 5; i++) begin
       wait_cycles(HYPERFRAME - 1000);
       hdlc_host_receive();
+      if (i > 0 && eth_to_link_expected.size() == 0 && eth_to_rmii_expected.size() == 0
+          && hdlc_to_link_expected.size() == 0 && hdlc_to_host_expected.size() == 0)
+        break;
     end
     steady_check("614.4 Mbit/s", 1'b0);
     check_equal(eth_to_link_expected.size(), 0, "Ethernet frames from RMII still missing on the link");
@@ -640,6 +692,11 @@
     wait_cycles(2 * HYPERFRAME + 500);
     reg_expect(REG_L1_STATUS, 32'h300, 32'h200, "L1_STATUS local LOF");
     reg_expect(REG_IRQ_STATUS, 32'h0044, 32'h0044, "IRQ_STATUS LOF and sync lost");
+    // Sync returns no earlier than three hyperframes after the commas were
+    // dropped, so LOF is still held here and its bit must not come back
+    reg_write(REG_IRQ_STATUS, 32'h0004);
+    reg_expect(REG_IRQ_STATUS, 32'h0004, 32'h0000, "IRQ_STATUS LOF cleared while LOF is held");
+    reg_expect(REG_L1_STATUS, 32'h200, 32'h200, "L1_STATUS local LOF after IRQ_STATUS was cleared");
     check(alarm, "alarm low in LOF");
     check(!dl_iq_valid, "dl_iq_valid high without sync");
     wait_next_word(130);
@@ -650,6 +707,7 @@
     reg_write(REG_ALARM_MASK, 32'h1F);
     wait_sync(3 * HYPERFRAME, "after the loss of frame");
     reg_expect(REG_L1_STATUS, 32'h300, 32'h000, "L1_STATUS after sync returned");
+    reg_expect(REG_IRQ_STATUS, 32'h0004, 32'h0000, "IRQ_STATUS LOF after LOF ended (set only where it rises)");
     check(!alarm, "alarm high after sync returned");
 
     // Loopback pin; the chip then receives its own codes, so the downlink is
@@ -740,8 +798,36 @@
     reg_write(REG_ETH_RMII_RX, 0);
     reg_expect(REG_ETH_RMII_RX, '1, 0, "ETH_RMII_RX after a write");
 
+    // Link frames with no room. The link's Ethernet channel is slower than
+    // RMII, so the bench stops the RMII clock and nothing leaves queues 2
+    // and 3. Three good frames came from the link so far, so the next goes
+    // to queue 3 and both 1000-byte frames to queue 2, which then holds 500
+    // of its 512 words and drops the last frame. The rest leave in order
+    // once the clock runs again.
+    reg_write(REG_ETH_LINK_RX, 0);
+    reg_write(REG_IRQ_STATUS, 32'h0800);
+    rmii_clock_on = 1'b0;
+    eth_from_link(ethernet_frame(64, 30));
+    eth_from_link(ethernet_frame(1000, 31));
+    eth_from_link(ethernet_frame(64, 32));
+    eth_from_link(ethernet_frame(1000, 33));
+    eth_from_link(ethernet_frame(64, 34));
+    eth_from_link(ethernet_frame(64, 35), 1'b0);
+    begin
+      longint unsigned limit = cycle + 10 * HYPERFRAME;
+      while (u_rec.eth_tx.pending() > 0 && cycle < limit)
+        wait_cycles(500);
+    end
+    wait_cycles(300);
+    reg_expect(REG_ETH_LINK_DROP, '1, 1, "ETH_LINK_DROP with queue 2 full");
+    reg_expect(REG_ETH_LINK_RX, 32'hFFFF, 5, "ETH_LINK_RX frames accepted with queue 2 full");
+    reg_expect(REG_ETH_RMII_DROP, '1, 0, "ETH_RMII_DROP with the link side full");
+    reg_expect(REG_IRQ_STATUS, 32'h0800, 32'h0800, "IRQ_STATUS link frame dropped for lack of room");
+    rmii_clock_on = 1'b1;
+
     // The HDLC channel falls while a frame is sent: the frame leaves the
     // queue. Nine commits with the channel off: the ninth is refused.
+    // Meanwhile the link frames held in queues 2 and 3 leave on RMII.
     reg_write(REG_IRQ_STATUS, '1);
     hdlc_host_send(hdlc_payload(12, 13));
     void'(hdlc_to_link_expected.pop_back());
@@ -756,6 +842,13 @@
     reg_write(REG_HDLC_TX_DATA, 32'h0000_5A5A);
     reg_write(REG_HDLC_TX_COMMIT, 2);
     reg_expect(REG_HDLC_TX_STATUS, 32'h000F_0000, 32'h0008_0000, "HDLC_TX_STATUS after a ninth commit");
+
+    begin
+      longint unsigned limit = cycle + 4 * HYPERFRAME;
+      while (eth_to_rmii_expected.size() > 0 && cycle < limit)
+        wait_cycles(500);
+    end
+    check_equal(eth_to_rmii_expected.size(), 0, "link frames still missing on RMII after its clock returned");
 
     // HDLC back on and Ethernet off. Nine HDLC frames each way with no
     // release: eight stored, one dropped. Meanwhile frames from RMII wait
