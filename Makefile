@@ -31,9 +31,9 @@ bench:
 xcheck:
 	bash scripts/xcheck.sh
 
-# Lock, design, bench and mutants on the RTL
+# Lock, design, bench, coverage and mutants on the RTL
 check-function:
-	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants \
+	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/function
 
 # Synthesis through global placement
@@ -57,32 +57,32 @@ signoff: flow-final
 
 # Targets that the sign-off command does not measure
 own-checks: xcheck scan-shift clock-tree phy-slack phy-isolation
-	$(PYTHON_EXE) scripts/check_floorplan.py --odb $(FLOW_RESULTS)/6_final.odb
+	$(PYTHON_EXE) scripts/check_floorplan.py --odb $(FINAL_RESULTS)/6_final.odb
 
 scan-shift:
-	bash scripts/scan_shift.sh $(FLOW_RESULTS)/6_final.odb
+	bash scripts/scan_shift.sh $(FINAL_RESULTS)/6_final.odb
 
 clock-tree:
-	ODB_FILE=$(FLOW_RESULTS)/6_final.odb SPEF_FILE=$(FLOW_RESULTS)/6_final.spef \
+	ODB_FILE=$(FINAL_RESULTS)/6_final.odb SPEF_FILE=$(FINAL_RESULTS)/6_final.spef \
 	  openroad -no_init -exit scripts/clock_tree_report.tcl
 
 phy-slack:
-	ODB_FILE=$(FLOW_RESULTS)/6_final.odb SPEF_FILE=$(FLOW_RESULTS)/6_final.spef \
+	ODB_FILE=$(FINAL_RESULTS)/6_final.odb SPEF_FILE=$(FINAL_RESULTS)/6_final.spef \
 	  openroad -no_init -exit scripts/phy_interface_slack.tcl
 
 phy-isolation:
-	$(PYTHON_EXE) scripts/check_phy_isolation.py --gds $(FLOW_RESULTS)/6_final.gds
+	$(PYTHON_EXE) scripts/check_phy_isolation.py --gds $(FINAL_RESULTS)/6_final.gds
 
 # Hand-off views of the routed chip: GDS, LEF, Liberty, netlist, SPEF, SDC, pad list
 HANDOFF = build/handoff
 views:
 	mkdir -p $(HANDOFF)
-	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/amaryllis_chip.gds
-	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/amaryllis_chip.v
-	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/amaryllis_chip.spef
+	cp $(FINAL_RESULTS)/6_final.gds $(HANDOFF)/amaryllis_chip.gds
+	cp $(FINAL_RESULTS)/6_final.v $(HANDOFF)/amaryllis_chip.v
+	cp $(FINAL_RESULTS)/6_final.spef $(HANDOFF)/amaryllis_chip.spef
 	cp constraints/amaryllis_func.sdc constraints/amaryllis_shift.sdc constraints/amaryllis_capture.sdc $(HANDOFF)/
-	cp views/serdes_phy.lef views/serdes_phy_*.lib views/serdes_phy_model.sv $(HANDOFF)/
-	ODB_FILE=$(FLOW_RESULTS)/6_final.odb SPEF_FILE=$(FLOW_RESULTS)/6_final.spef HANDOFF_DIR=$(HANDOFF) \
+	cp views/serdes_phy.lef views/serdes_phy_*.lib views/serdes_phy_model.sv $(FLOW_WORK)/views/serdes_phy.gds $(HANDOFF)/
+	ODB_FILE=$(FINAL_RESULTS)/6_final.odb SPEF_FILE=$(FINAL_RESULTS)/6_final.spef HANDOFF_DIR=$(HANDOFF) \
 	  openroad -no_init -exit scripts/handoff_views.tcl
 
 clean:

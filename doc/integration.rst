@@ -74,10 +74,16 @@ The PHY team supplies figures only, so the project writes the PHY's views in
   west edge, and every layer obstructed elsewhere,
 - Liberty models at the slow, typical and fast corners, and one for the
   analog pad cell,
-- a behavioural simulation model (``views/serdes_phy_model.sv``).
+- a behavioural simulation model (``views/serdes_phy_model.sv``),
+- a layout view (``views/serdes_phy_gds.py``, written into the flow's work
+  folder) with the LEF's pins and fill shapes on Activ, GatPoly and Metal1 to
+  Metal5 at 31 to 46% over the outline.
 
-The PHY is a black box in the GDS (an empty cell named ``serdes_phy``), so
-its layout must be merged in before tape-out. The chip keeps 50 um clear
+The layout view only stands in for the PHY in the chip's density windows.
+Without it each 800 um window over the PHY holds a 360 x 640 um hole, and no
+fill around it can bring Activ or metal to the kit's 25% minimum. It draws no
+device, so sign-off treats the PHY as a black box, and its layout must be
+merged in before tape-out. The chip keeps 50 um clear
 around it on every layer except where its own nets land. No cell, fill or
 Metal1 to Metal5 route lies there, apart from a Metal3 lane to the west-edge
 signal pins and the TopMetal2 straps that reach its VDD and VSS. The PHY team
@@ -92,7 +98,9 @@ must confirm these points:
 - ``rate_sel``, ``tx_enable``, ``rx_enable`` and ``loopback`` are
   quasi-static, and ``pll_lock``, ``cdr_lock`` and ``rx_los`` are
   asynchronous.
-- The layout needs no fill from the chip inside its outline or its keep-out.
+- The layout needs no fill from the chip inside its outline or its keep-out,
+  and it brings its own density: at least 25% Activ and 25% of each of
+  Metal1 to Metal5 in any 800 um window, with the chip's fill around it.
 
 Until the PHY team's own views arrive, every timing figure at the PHY
 boundary rests on these models.

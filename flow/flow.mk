@@ -11,7 +11,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
   NUM_CORES=$(FLOW_THREADS) FLOW_VARIANT=$(FLOW_VARIANT) GDS_ALLOW_EMPTY='$(ALLOW_EMPTY)'
 
-.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-route flow-final flow-gds flow-image flow-clean flow-sources
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-route flow-final flow-eco flow-gds flow-image flow-clean flow-sources
 
 # Copy of the RTL that changes only where the content does (no timestamps kept)
 # and the PHY's layout view
@@ -38,26 +38,44 @@ flow-cts: flow-sources
 flow-route: flow-sources
 	$(FLOW_MAKE) route
 
+# Routed chip, its ECO, the final report and the GDS
 flow-final: flow-sources
-	$(FLOW_MAKE) finish
+	$(FLOW_MAKE) $(CURDIR)/$(FLOW_WORK)/logs/ihp-sg13g2/amaryllis/$(FLOW_VARIANT)/6_report.log
+	$(MAKE) --no-print-directory flow-eco
 	$(MAKE) --no-print-directory flow-gds
+
+# ECO on the routed database
+# flow/eco.tcl repairs slew and hold with the base run's extracted parasitics and
+# routes the changed nets again. Its database is the next variant's 6_1_fill.odb, from
+# which the flow writes the final report, netlist, SPEF and merged GDS.
+ECO_VARIANT = eco
+FINAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/amaryllis/$(ECO_VARIANT)
+ECO_HOLD_MARGIN = 0.1
+ECO_MAKE = $(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT)
+flow-eco:
+	mkdir -p $(FINAL_RESULTS)
+	cp $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_1_fill.sdc $(FINAL_RESULTS)/
+	$(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_SPEF=$(CURDIR)/$(FLOW_RESULTS)/6_final.spef ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	$(ECO_MAKE) do-6_report do-gds
 
 # Seal ring and fill
 # They are added to the merged layout, outside the database, and the result replaces
 # the flow's copy in 6_final.gds. The kit's seal ring spans the die, and
 # flow/gds_fill.py moves its shapes into the top cell. That script also fills Activ,
-# since the kit's Activ filler takes over half an hour on this die, and the kit's
-# filler then fills the metals inside the seal ring.
+# GatPoly and Metal2 to Metal5, since the kit's Activ filler takes over half an hour on
+# this die and its metal squares leave the windows beside the PHY too thin, and the
+# kit's filler then fills what is left, TopMetal1 and TopMetal2 included.
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 DIE_SIZE := $(shell awk '$$1 == "DIE_SIZE" { print $$3 }' flow/config.mk)
 flow-gds:
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) \
-	  -rd input=$(FLOW_RESULTS)/6_1_merged.gds -rd output=$(FLOW_RESULTS)/6_1_sealed.gds
-	klayout -zz -r flow/gds_fill.py -rd input=$(FLOW_RESULTS)/6_1_sealed.gds \
-	  -rd output=$(FLOW_RESULTS)/6_1_activ.gds
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(FLOW_RESULTS)/6_final.gds \
-	  -rd no_activ $(FLOW_RESULTS)/6_1_activ.gds
+	  -rd input=$(FINAL_RESULTS)/6_1_merged.gds -rd output=$(FINAL_RESULTS)/6_1_sealed.gds
+	klayout -zz -r flow/gds_fill.py -rd input=$(FINAL_RESULTS)/6_1_sealed.gds \
+	  -rd output=$(FINAL_RESULTS)/6_1_activ.gds
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(FINAL_RESULTS)/6_final.gds \
+	  -rd no_activ $(FINAL_RESULTS)/6_1_activ.gds
 
 # Picture of a stage's layout, 3_place by default
 LAYOUT_STAGE ?= 3_place

@@ -4,10 +4,15 @@ include = "signoff/amaryllis.limits.toml"
 design = "design.json"
 patience = 3
 
+# The routed chip is the ECO variant's (flow/eco.tcl); -D variant=base reads the run
+# before it.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/amaryllis/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/amaryllis/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/amaryllis/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/amaryllis/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/amaryllis/$variant/6_final.gds"
 
 # Pads
 # The kit ships Liberty for its pads apart from its cells, and none for the analog pad.
