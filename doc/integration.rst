@@ -108,20 +108,27 @@ boundary rests on these models.
 Hand-off
 --------
 
-``make flow-final`` runs the flow through its final stage and then makes the
-GDS in three steps on the merged layout:
+``make flow-final`` runs the flow through its final report, then an ECO on
+the routed database (``flow/eco.tcl``), which repairs the last slew and hold
+misses with the extracted parasitics and routes the changed nets again. The
+flow writes the final report, netlist, SPEF and merged layout from the ECO's
+database, and the GDS is then made in three steps:
 
 1. The kit's ``sealring.py`` draws the seal ring around the 2,496.48 um die.
-2. ``flow/gds_fill.py`` moves the seal-ring shapes into the top cell and fills
-   Activ with the kit's 3.4 um squares on a 5 um pitch, only where no cell
-   stands (1.5 um clear of cells, 5 um inside the seal ring) and never in the
-   PHY keep-out. It marks the keep-out with ``NoMetFiller``. The kit's own
-   Activ filler is not used, because it takes over half an hour on this die.
-3. The kit's ``filler.py`` fills the metals inside the seal ring, Activ left
-   out.
+2. ``flow/gds_fill.py`` moves the seal-ring shapes into the top cell. Where no
+   cell stands (1.5 um clear of cells, 5 um inside the seal ring, never in the
+   PHY keep-out) it places 3.8 um Activ squares on a 4.6 um pitch crossed by
+   GatPoly lines, and on Metal2 to Metal5 it places 1 um strips along each
+   layer's routing direction, 0.7 um from the wires and off the macros and
+   pads. It marks the keep-out with ``NoMetFiller``.
+3. The kit's ``filler.py`` fills what is left on the metals and TopMetals,
+   Activ left out.
 
-The results are in ``build/flow/results/ihp-sg13g2/amaryllis/VARIANT/``
-(``VARIANT`` is ``FLOW_VARIANT``, ``base`` by default).
+The kit's own Activ filler is not used, because it takes over half an hour
+on this die, and its metal squares alone left Metal2 to Metal4 under 25% in
+the windows beside the PHY. The results are in
+``build/flow/results/ihp-sg13g2/amaryllis/eco/`` (the run before the ECO is
+in ``base/``), and ``make views`` copies them to ``build/handoff``.
 
 .. list-table::
    :header-rows: 1
@@ -140,32 +147,8 @@ The results are in ``build/flow/results/ihp-sg13g2/amaryllis/VARIANT/``
      - ``constraints/amaryllis_func.sdc``, ``amaryllis_shift.sdc``,
        ``amaryllis_capture.sdc``
 
-No LEF or Liberty of the chip is written, since nothing instantiates it. The
-pad list is the pad table of :doc:`specification`. In the second full pass
-(``runs/flow2.rst``) the Activ step placed 19,942 squares in 0.625 mm2 of
-free area. The GDS is not ready for tape-out, and ``signoff/pending`` lists
-what remains:
-
-.. list-table:: Open layout items, second full pass
-   :header-rows: 1
-
-   * - rule
-     - found
-     - cause
-   * - Activ density
-     - 32.6% over the die (at least 35%), 16.4 to 21.8% in the 800 um windows
-       over the PHY (at least 25%)
-     - Activ fill only where no cell stands, and none over the empty PHY or
-       its keep-out
-   * - GatPoly density
-     - 10.0% over the die (at least 15%)
-     - no GatPoly fill yet
-   * - metal density
-     - 13.6 to 24.9% (at least 25%) in 800 um windows
-     - windows over the PHY and the middle SRAM pairs
-   * - ``NW.b1``
-     - one marker above ``u_hdlc_rx_ram``
-     - rows cut 2 um from macros, since changed to 4 um and not yet run
+``make views`` also writes a LEF abstract and Liberty at the slow and fast
+corners (``scripts/handoff_views.tcl``), the PHY's views and the pad list.
 
 Figures that rest on the SRAM or PHY models are marked as estimates in the
 run records.

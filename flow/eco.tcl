@@ -5,6 +5,13 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 set_propagated_clock [all_clocks]
+
+# Parasitics
+# The extracted ones time every net that the ECO leaves alone. The placement estimate
+# underneath is what the repairs use for the nets they make or change: without it they
+# fall back to wire-load models, and a fanout split once drove an SRAM pin 340 um away
+# from a buf_1 (1.65 ns of slew).
+estimate_parasitics -placement
 read_spef $::env(ECO_SPEF)
 
 puts "before the ECO"

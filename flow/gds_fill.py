@@ -10,12 +10,11 @@ PHY_LEF = "views/serdes_phy.lef"
 KEEP_OUT_UM = 50.0
 CELL_MARGIN_UM = 1.5
 SEAL_MARGIN_UM = 5.0
-SQUARE_UM = 3.4
-PITCH_UM = 5.0
-POLY_WIDTH_UM = 1.1
+SQUARE_UM = 3.8
+PITCH_UM = 4.6
+POLY_WIDTH_UM = 1.2
 POLY_SPACE_UM = 0.8
-POLY_INSET_UM = 0.2
-POLY_END_CAP_UM = 0.2
+POLY_INSET_UM = 0.3
 METALS = {"Metal2": (10, "vertical"), "Metal3": (30, "horizontal"),
           "Metal4": (50, "vertical"), "Metal5": (67, "horizontal")}
 STRIP_WIDTH_UM = 1.0
@@ -82,18 +81,18 @@ cells.merge()
 macros.merge()
 
 # Activ and GatPoly fill
-# The kit's 3.4 um Activ squares on a 5 um pitch, only where no cell stands, because a
-# device layer must not overlap a placed cell. The cells alone give 10% GatPoly against
-# the 15% that the die needs, so two GatPoly strips cross each square, 0.18 um past
-# its edges (at least 0.18 um in the kit's fill rules).
+# Squares of 3.8 um on a 4.6 um pitch, only where no cell stands, because a device layer
+# must not overlap a placed cell. Each tile also carries two GatPoly strips across its
+# whole width, so that neighbouring tiles join them into lines over the squares (the
+# strips pass each square's edge by 0.4 um, at least 0.18 in the kit's fill rules). The
+# kit's own pattern (3.4 um squares on 5 um) left the die at 34.2% Activ and 13.7%
+# GatPoly, under the 35% and 15% it needs.
 square = layout.create_cell("activ_fill_square")
 margin = units((PITCH_UM - SQUARE_UM) / 2.0)
 square.shapes(activ_fill).insert(pya.Box(margin, margin, margin + units(SQUARE_UM), margin + units(SQUARE_UM)))
 for strip in range(2):
     y0 = margin + units(POLY_INSET_UM + strip * (POLY_WIDTH_UM + POLY_SPACE_UM))
-    square.shapes(poly_fill).insert(pya.Box(margin - units(POLY_END_CAP_UM), y0,
-                                            margin + units(SQUARE_UM + POLY_END_CAP_UM),
-                                            y0 + units(POLY_WIDTH_UM)))
+    square.shapes(poly_fill).insert(pya.Box(0, y0, units(PITCH_UM), y0 + units(POLY_WIDTH_UM)))
 region = frame - cells.sized(units(CELL_MARGIN_UM)) - keep_out
 top.fill_region(region, square.cell_index(), pya.Box(0, 0, units(PITCH_UM), units(PITCH_UM)), None)
 placed = sum(max(inst.na, 1) * max(inst.nb, 1) for inst in top.each_inst()

@@ -30,13 +30,12 @@ GATPOLY = 5
 # Fill inside the outline
 # 6 um from the edges keeps it clear of every pin and of routes that reach them.
 INSET_UM = 6.0
-PITCH_UM = 5.0
-ACTIV_SQUARE_UM = 3.4
-POLY_WIDTH_UM = 1.1
+PITCH_UM = 4.6
+ACTIV_SQUARE_UM = 3.8
+POLY_WIDTH_UM = 1.2
 POLY_SPACE_UM = 0.8
-POLY_INSET_UM = 0.2
-POLY_END_CAP_UM = 0.2
-METAL_SQUARE_UM = 3.5
+POLY_INSET_UM = 0.3
+METAL_SQUARE_UM = 3.2
 FILL_METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 
 layout = pya.Layout()
@@ -71,15 +70,14 @@ for name, _, x0, x1 in SUPPLY_PINS:
     add_pin(name, "TopMetal1", box(x0, SUPPLY_MARGIN, x1, HEIGHT - SUPPLY_MARGIN))
 
 # Fill pattern
-# Activ squares crossed by two GatPoly strips, as in the chip's own fill, and a metal
-# square on each of Metal1 to Metal5
+# The chip's own Activ and GatPoly pattern (flow/gds_fill.py), and a metal square on
+# each of Metal1 to Metal5
 tile = layout.create_cell("serdes_phy_fill")
 margin = (PITCH_UM - ACTIV_SQUARE_UM) / 2
 tile.shapes(layout.layer(ACTIV, FILL)).insert(box(margin, margin, margin + ACTIV_SQUARE_UM, margin + ACTIV_SQUARE_UM))
 for strip in range(2):
     y0 = margin + POLY_INSET_UM + strip * (POLY_WIDTH_UM + POLY_SPACE_UM)
-    tile.shapes(layout.layer(GATPOLY, FILL)).insert(
-        box(margin - POLY_END_CAP_UM, y0, margin + ACTIV_SQUARE_UM + POLY_END_CAP_UM, y0 + POLY_WIDTH_UM))
+    tile.shapes(layout.layer(GATPOLY, FILL)).insert(box(0, y0, PITCH_UM, y0 + POLY_WIDTH_UM))
 metal_margin = (PITCH_UM - METAL_SQUARE_UM) / 2
 for layer in FILL_METALS:
     tile.shapes(layout.layer(LAYERS[layer], FILL)).insert(
