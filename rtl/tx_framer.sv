@@ -71,10 +71,12 @@ module tx_framer (
   end
 
   // Control-word request for the next basic frame
+  // Reset leaves the framer at the start of basic frame 0, so the request for
+  // X=1 is pending out of reset, as it is after a wrap or a retime.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tx_bf_start <= 1'b0;
-      tx_next_x <= '0;
+      tx_bf_start <= 1'b1;
+      tx_next_x <= 8'd1;
     end else begin
       tx_bf_start <= position_next == 5'd0;
       tx_next_x <= bf_x_next + 8'd1;

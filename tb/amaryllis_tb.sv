@@ -312,6 +312,7 @@ module amaryllis_tb;
   // until the synchronisers release, and only then does rst_n fall.
   bit powered = 1'b0;
   bit tick_armed = 1'b0;
+  bit table_written = 1'b0;
 
   task automatic chip_reset();
     phy_bench_pkg::pll_lock = 1'b1;
@@ -336,6 +337,10 @@ module amaryllis_tb;
     u_dl.armed = 1'b1;
     u_rmii.armed = 1'b1;
     tick_armed = 1'b1;
+    if (!table_written) begin
+      write_table_flags();
+      table_written = 1'b1;
+    end
   endtask
 
   // Background scoreboards

@@ -20,6 +20,17 @@
     end
   endtask
 
+  // The table has no reset, and the chip sends its HDLC words until the
+  // channel is agreed, so they must hold flags before the link is enabled.
+  // Ethernet words are left alone: 176 of them at p = 20 cost about 35,000
+  // cycles of SPI per run, and a fill of all zeros or all ones holds no /J/K/.
+  task automatic write_table_flags();
+    for (int xs = 0; xs < 4; xs++) begin
+      cw_table[64 * xs + 1] = 16'h7E7E;
+      reg_write(CW_TX_TABLE + 64 * xs + 1, 32'h0000_7E7E);
+    end
+  endtask
+
   // The far end checks the table words of subchannels first..last
   function automatic void check_table_words(int first, int last, bit on);
     for (int xs = 0; xs < 4; xs++)
@@ -1084,8 +1095,12 @@
       reg_write(REG_SOFT_RESET, 32'h2);
       repeat (60) begin
         @(posedge clk_core);
-        if (!phy_bench_pkg::pin_tx_enable && !phy_bench_pkg::pin_rx_enable)
+        // The reset cuts the HDLC stream at any bit, so the far end restarts
+        // its receiver once the link drops, as it would on any link loss
+        if (!standby_seen && !phy_bench_pkg::pin_tx_enable && !phy_bench_pkg::pin_rx_enable) begin
+          u_rec.hdlc_rx = new();
           standby_seen = 1'b1;
+        end
         if (standby_seen && (dl_iq_valid || rmii_tx_en))
           quiet = 1'b0;
       end
