@@ -717,7 +717,9 @@ Status registers show their sources. After reset ``LINK_STATUS`` shows state
 A and the rate 1228.8 Mbit/s, with the PHY's lock and LOS pins in [7:5], and
 ``EB_STATUS[4:0]`` shows the buffer fill, which depends on ``rx_clk``. The
 SRAM windows have no reset, so the transmit table must be written before the
-link is enabled for every X that the chip does not generate.
+link is enabled for every X that the chip does not generate. That includes
+the HDLC and Ethernet words, which come from the table until their channel is
+agreed. HDLC flags (0x7E7E) there keep the far end's HDLC receiver idle.
 
 Fields
 ~~~~~~

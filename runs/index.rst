@@ -72,3 +72,12 @@ Cells are placed standard cells without pads, fill and macros.
      - density, ``NW.b1`` (runs/flow2.rst)
      - 32,828, 52.6%
      - runs/flow2.rst
+   * - flow3
+     - RTL 785daca, flow 513f7ea
+     - sealed and filled GDS, whole sign-off (base), ECO rounds
+     - +0.458 / 0 (base); +0.443 / 0 (ECO)
+     - -0.048 (base, shift and capture); +0.089 (ECO)
+     - 0
+     - ``AFil.g``, ``GFil.g`` (base); clean (ECO)
+     - 33,052, 52.7%
+     - runs/flow3.rst
