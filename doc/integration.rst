@@ -9,9 +9,9 @@ FPGA. These notes collect what the package, board and PHY teams need.
 Package and pads
 ----------------
 
-The die is 2,496.48 um square, seal ring included, with the core
-1,797.6 um square in its middle. Every QFN lead has one pad, 20 per side at an
-80 um pitch, in the order listed in :doc:`specification`
+The die is 2,506.56 um square, seal ring included, with the core
+1,807.68 um square in its middle. Every QFN lead has one pad, 20 per side at a
+92 um pitch, in the order listed in :doc:`specification`
 (``flow/pad_ring.tcl`` places them in that order). The bond pads are 70 um
 squares outside the IO cells, and the seal ring lies in the 70 um between the
 bond pads and the die edge.
@@ -114,7 +114,7 @@ misses with the extracted parasitics and routes the changed nets again. The
 flow writes the final report, netlist, SPEF and merged layout from the ECO's
 database, and the GDS is then made in three steps:
 
-1. The kit's ``sealring.py`` draws the seal ring around the 2,496.48 um die.
+1. The kit's ``sealring.py`` draws the seal ring around the 2,506.56 um die.
 2. ``flow/gds_fill.py`` moves the seal-ring shapes into the top cell. Where no
    cell stands (1.5 um clear of cells, 5 um inside the seal ring, never in the
    PHY keep-out) it places 3.8 um Activ squares on a 4.6 um pitch crossed by

@@ -808,14 +808,19 @@ set from a placed, scanned and repaired database.
 
 The first full pass (``runs/full1.rst``) gave that database: 702,454 um2 of
 standard cells and 1,005,410 um2 of SRAMs and PHY, at 55.9% on the 2.45 mm
-outline it ran on. At 53% the core must hold
+outline it ran on, and set a die of 2,496.48 um. At RTL freeze the outline was
+set again from the fourth full pass (``runs/flow4.rst``), the first on the
+frozen RTL, which routed 716,672 um2 of standard cells on that die (53.4%).
+At 53% the core must hold
 
-  (702,454 + 1,005,410) / 0.53 = 3,222,385 um2, a square of 1,795.1 um.
+  (716,672 + 1,005,414) / 0.53 = 3,249,219 um2, a square of 1,802.6 um.
 
 The core starts 349.44 um inside the die edge: 320 um of seal-ring offset,
 bond pad and pad, and 29.44 um for the core ring. Die and core edges lie on
 multiples of 3.36 um, which is a whole number of both track pitches (0.48 and
-0.42 um), so the die is the next such multiple above 1,795.1 + 2 x 349.44.
+0.42 um). The next such multiple above 1,802.6 + 2 x 349.44 is 2,503.20 um,
+which would leave 0.07% of utilization in hand, while the routed area moved by
+3% between two passes on the same outline. The die is one step larger.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -824,24 +829,23 @@ multiples of 3.36 um, which is a whole number of both track pitches (0.48 and
      - value
      - source
    * - die
-     - 2,496.48 um square
+     - 2,506.56 um square, 6.283 mm2
      - ``flow/config.mk``
    * - core
-     - 1,797.6 um square, 3.231 mm2
+     - 1,807.68 um wide, 3.266 mm2 of rows
      - ``flow/config.mk``
-   * - IO filler per side
-     - 256.5 um
-     - die less corners, offsets and 20 pads
-   * - placed standard cells
-     - 32,828
-     - second full pass (``runs/flow2.rst``)
+   * - pads
+     - 20 per side at a 92 um pitch
+     - ``flow/pad_ring.tcl``
+   * - routed standard cells
+     - FLOW5_CELLS
+     - fifth full pass (``runs/flow5.rst``)
    * - utilization
-     - 52.6% (limit 53%)
-     - second full pass, ``scripts/check_floorplan.py``
+     - FLOW5_UTIL (limit 53%)
+     - fifth full pass, ``scripts/check_floorplan.py``
 
 Utilization counts the placed standard-cell area plus the SRAM and PHY area
-over the core area. The outline rests on the RTL of the first full pass and
-is checked again at RTL freeze.
+over the core area.
 
 Placement
 ~~~~~~~~~

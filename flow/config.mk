@@ -54,11 +54,12 @@ export DONT_USE_CELLS = sg13g2_IOPadIn sg13g2_IOPadOut4mA sg13g2_IOPadOut16mA sg
 
 # Floorplan
 # The core starts on a multiple of both track pitches (0.48 and 0.42 um), so that
-# cell pins and routing tracks line up. The first full run placed 702,454 um2 of cells
-# beside 1,005,410 um2 of SRAMs and PHY, so 53% asks for a core of at least 1,795.1 um
-# square. The die is the next multiple of 3.36 um (both pitches) above that core plus
-# two insets.
-DIE_SIZE ?= 2496.48
+# cell pins and routing tracks line up. The fourth full pass, on the frozen RTL, routed
+# 716,672 um2 of cells beside 1,005,414 um2 of SRAMs and PHY, so 53% asks for a core of
+# at least 1,802.6 um square, and a die of 2,501.4 um with the two insets. The die is
+# one multiple of 3.36 um (both pitches) above the next, because the routed cell area
+# moved by 3% between passes on the same outline, and 2,503.20 would leave 0.07%.
+DIE_SIZE ?= 2506.56
 CORE_INSET = 349.44
 CORE_END = $(shell awk 'BEGIN { print $(DIE_SIZE) - $(CORE_INSET) }')
 export DIE_AREA = 0 0 $(DIE_SIZE) $(DIE_SIZE)

@@ -44,6 +44,51 @@ global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0
 
+# Functional bounds against the test modes' hold buffers
+# With the test pins free, the flow fixes hold in shift and capture, where clk_core
+# reaches the other domains' registers through the test clock muxes. OpenSTA then folds
+# the functional crossing bound of those registers into longer paths and never reports
+# it, and hold repair once stacked 12 delay cells on an Ethernet queue's length mux
+# (7.7 ns against the 8 ns bound in func). On each func path within 0.15 ns of its
+# bound (sign-off's maximum RC reads 0.07 ns worse there than the flow's extraction),
+# the latest delay cell becomes a buffer, as long as capture-mode hold stays met.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+set capture_hold [sta::worst_slack -min]
+set_case_analysis 0 [get_ports test_mode]
+set swapped 0
+for { set round 0 } { $round < 200 } { incr round } {
+  set ends [find_timing_paths -path_delay max -slack_max 0.15 -group_path_count 1]
+  if { [llength $ends] == 0 } {
+    break
+  }
+  set delay_cell ""
+  foreach point [get_property [lindex $ends 0] points] {
+    set cell [get_cells -of_objects [get_property $point pin]]
+    if { [string match sg13g2_dlygate* [get_property $cell ref_name]] } {
+      set delay_cell $cell
+    }
+  }
+  if { $delay_cell eq "" } {
+    break
+  }
+  set master [get_property $delay_cell ref_name]
+  replace_cell $delay_cell sg13g2_buf_2
+  set_case_analysis 1 [get_ports test_mode]
+  set hold [sta::worst_slack -min]
+  set_case_analysis 0 [get_ports test_mode]
+  if { $hold < min(0.0, $capture_hold) } {
+    replace_cell $delay_cell $master
+    break
+  }
+  incr swapped
+}
+utl::info FLW 302 "$swapped delay cells on func paths near their bound became buffers."
+report_worst_slack -max
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
+
 # Legalisation of new and resized cells only
 set locked {}
 foreach inst [$block getInsts] {
