@@ -6,6 +6,11 @@ sign-off's (extracted parasitics, 5% derates) where the run reached a routed
 database, else the flow's own estimate at that stage, as the last column says.
 Cells are placed standard cells without pads, fill and macros.
 
+The RTL is frozen at commit ea86c14, after the last changes that the third
+pass called for (runs/flow3.rst). From flow4 on, rtl/ changes only with a
+reason from a report, a review finding or a failing test. runs/signoff.csv
+holds the figures of the last recorded sign-off.
+
 .. list-table::
    :header-rows: 1
 
@@ -81,3 +86,12 @@ Cells are placed standard cells without pads, fill and macros.
      - ``AFil.g``, ``GFil.g`` (base); clean (ECO)
      - 33,052, 52.7%
      - runs/flow3.rst
+   * - flow4
+     - RTL and flow ea86c14 (RTL frozen)
+     - sealed and filled GDS after the ECO, whole sign-off, recorded
+     - -0.130 / -0.130 (func, slow)
+     - +0.089 (fast, all modes)
+     - 0
+     - clean
+     - 716,672 um2, 53.4%
+     - runs/flow4.rst
