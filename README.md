@@ -7,7 +7,7 @@ bridges the link's Ethernet channel to RMII and its HDLC channel to an SPI
 host. It is one flat IHP SG13G2 chip at 122.88 MHz in an 80-lead QFN, with
 eight SRAMs, a pad ring and the PHY as a black box whose views are in views/.
 
-![routed chip, run flow2](runs/layout.png)
+![routed chip, run flow4](runs/layout.png)
 
 The specification is in doc/ (reStructuredText): doc/specification.rst,
 doc/interface.rst (ports, SPI protocol and registers), doc/design_review.rst
@@ -16,58 +16,52 @@ that decided something.
 
 ## Status
 
-The chip is **not signed off**. It has been taken to a routed, sealed and
-filled GDS with an ECO on the routed database, and the last whole sign-off
-leaves one item open, in signoff/pending: the bond pads' TopMetal2 pins
-count as signal wiring above Metal5 (a `tool:` row). The RTL is frozen at
-commit ea86c14: from there on, rtl/ changes only with a reason from a
-report, a review finding or a failing test.
+The chip is **not signed off**. The RTL is frozen at commit ea86c14: from
+there on, rtl/ changes only with a reason from a report, a review finding or
+a failing test. The last whole sign-off (`flow4`, runs/flow4.rst, RTL and flow
+of commit ea86c14, build/signoff/flow4, recorded in runs/signoff.csv) passed
+27 checks and failed one: func setup by 0.130 ns on one crossing path that
+the flow's hold repair had loaded with delay cells. The ECO now swaps such
+cells for buffers, and the outline is set for 53% from flow4's routed area
+(2,506.56 um); neither is measured yet. Each miss stands in signoff/pending.
 
-Figures come from the run named in each row. `flow3` is the third full pass
-(runs/flow3.rst): RTL of commit 785daca, flow of commit 513f7ea, whole
-sign-off on the run before the ECO (`base`, build/signoff/flow3) and the
-physical checks on the ECO database (`eco`, build/signoff/eco3 and eco4).
-`function7` is the sign-off's function checks on the frozen RTL (commit
-ea86c14, build/signoff/function7).
-
-| target | limit | measured | run | state |
+| target | limit | measured on flow4 | source | state |
 |---|---|---|---|---|
-| clk_core setup, slow corner, extracted | slack >= 0 at 8.138 ns | +0.443 ns (all modes) | flow3 ECO, sign-off | met |
-| hold, fast corner, all modes | slack >= 0 | +0.089 ns | flow3 ECO, sign-off | met |
-| PHY receive / transmit windows | 3.6 ns; 3.2 / 0.2 ns | worst slack 0.127 ns (receive hold, fast) | flow3 ECO, scripts/phy_interface_slack.tcl | met |
-| clk_core insertion from the pad | at most 3.5 ns | 3.131 ns | flow3 ECO, scripts/clock_tree_report.tcl | met |
-| clk_core skew | at most 0.6 ns | 0.492 ns | flow3 ECO, scripts/clock_tree_report.tcl | met |
-| core utilisation | 53% | 52.7% on a 2,496.48 um die | flow3, sign-off placement | met |
-| placed cells | about 31,000 | 33,052 | flow3 | |
-| signal layers | Metal1 to Metal5 | Metal2 to Metal5; bond pads on TopMetal2 | flow3 | open (tool row) |
-| PHY keep-out and analog nets | no core shape, pads only | clean | flow3 ECO, scripts/check_phy_isolation.py | met |
-| slew, capacitance, fanout | Liberty and SDC | no miss | flow3 ECO (eco4), sign-off | met |
-| DRC | no marker | clean | flow3 ECO (eco3), sign-off | met |
-| LVS | clean | clean | flow3 ECO (eco3), sign-off | met |
-| power | | 64.9 mW, typical, test=workload | flow3 base, sign-off | |
-| static IR drop | 3% per rail | 0.45% VDD, 0.42% VSS | flow3 base, sign-off | met |
-| bench, coverage, mutants | all runs; 90%; 26 of 30 and 14 of 20 | 9 of 9; pass; 26 of 30 and 16 of 20 | function7 | met |
-| frame_cycles | at most 32 | 32 | function7, test=workload | met |
-| iq_words_per_frame | at least 15 | 15 | function7, test=workload | met |
-| hf_tx_latency | at most 8 cycles | 7 (at every comma offset) | function7, test=workload, test=comma | met |
-| hf_iq_latency | at most 12 cycles | 9 (at every comma offset) | function7, test=workload, test=comma | met |
+| clk_core setup, slow corner, extracted | slack >= 0 at 8.138 ns | -0.130 ns (func, one crossing path) | sign-off | open |
+| hold, fast corner, all modes | slack >= 0 | +0.089 ns | sign-off | met |
+| PHY receive / transmit windows | 3.6 ns; 3.2 / 0.2 ns | worst slack 0.103 ns (receive hold, fast) | scripts/phy_interface_slack.tcl | met |
+| clk_core insertion from the pad | at most 3.5 ns | 3.160 ns | scripts/clock_tree_report.tcl | met |
+| clk_core skew | at most 0.6 ns | 0.421 ns | scripts/clock_tree_report.tcl | met |
+| core utilisation | 53% | 53.4% on the 2,496.48 um die | scripts/check_floorplan.py | open |
+| placed cells | about 31,000 | 33,000 (716,672 um2) | sign-off placement | |
+| signal layers | Metal1 to Metal5 | Metal2 to Metal5; bond pads on TopMetal2 | sign-off routing | open (tool row) |
+| PHY keep-out and analog nets | no core shape, pads only | clean | scripts/check_phy_isolation.py | met |
+| slew, capacitance, fanout | Liberty and SDC | no miss | sign-off | met |
+| DRC | no marker | clean | sign-off | met |
+| LVS | clean | clean | sign-off | met |
+| power | | 65.19 mW, typical, test=workload | sign-off | |
+| static IR drop | 3% per rail | 0.44% VDD, 0.40% VSS | sign-off | met |
+| bench, gate-level simulation | every run | 9 of 9 on RTL; 18 of 18 on netlists | sign-off | met |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | pass; 26 of 30 and 16 of 20 | sign-off | met |
+| frame_cycles | at most 32 | 32 | test=workload | met |
+| iq_words_per_frame | at least 15 | 15 | test=workload | met |
+| hf_tx_latency | at most 8 cycles | 7 (at every comma offset) | test=workload, test=comma | met |
+| hf_iq_latency | at most 12 cycles | 9 (at every comma offset) | test=workload, test=comma | met |
 
 Closed: every unit and macro is in at full size; `ETH_DESC_DEPTH` is 32 from
 the placed counts (runs/sizing.rst); the hyperframe loop takes 7 and 9 cycles
-at 1228.8 Mbit/s and 8 and 9 at 614.4 Mbit/s at every comma offset; all nine
-bench runs, coverage and mutants pass on the frozen RTL; the routed chip meets
-setup and hold in the func, shift and capture modes at every corner, the
-clock insertion and skew targets, 53% utilisation, the PHY keep-out, slew and
-load limits, DRC (density included), LVS, power and IR drop.
+at 1228.8 Mbit/s and 8 and 9 at 614.4 Mbit/s at every comma offset; the bench,
+gate-level simulation, coverage and mutants pass on the frozen RTL; the routed
+chip meets hold in the func, shift and capture modes at every corner, the
+clock insertion and skew targets, the PHY keep-out, slew and load limits, DRC
+(density included), LVS, power and IR drop; scan shifts through all 16 chains.
 
 Open:
+- func setup on one Ethernet queue crossing (-0.130 ns) and utilisation
+  (53.4%): fixed in the flow and the outline, not yet routed.
 - the bond pads on TopMetal2 fail sign-off's signal top-layer rule (a `tool:`
   row in signoff/pending; the core's signal routing stays on Metal2 to Metal5,
   as scripts/check_floorplan.py shows).
-- the whole sign-off has not yet run on the frozen RTL: gate-level
-  simulation failed three runs from the all-ones start on flow3's netlists,
-  because the bench never wrote the transmit table and the framer sent 0 at
-  X=1 after a reset; both are fixed in commit ea86c14.
 - four mutants survive within the bar: a Gray-decode constant of the uplink
   FIFO (an overflow level the specification does not fix), the phase term of
   the downlink load enable and a synchroniser stage without reset (no effect
