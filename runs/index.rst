@@ -93,5 +93,5 @@ holds the figures of the last recorded sign-off.
      - +0.089 (fast, all modes)
      - 0
      - clean
-     - 716,672 um2, 53.4%
+     - 34,594, 53.4%
      - runs/flow4.rst

@@ -33,7 +33,7 @@ cells for buffers, and the outline is set for 53% from flow4's routed area
 | clk_core insertion from the pad | at most 3.5 ns | 3.160 ns | scripts/clock_tree_report.tcl | met |
 | clk_core skew | at most 0.6 ns | 0.421 ns | scripts/clock_tree_report.tcl | met |
 | core utilisation | 53% | 53.4% on the 2,496.48 um die | scripts/check_floorplan.py | open |
-| placed cells | about 31,000 | 33,000 (716,672 um2) | sign-off placement | |
+| placed cells | about 31,000 | 34,594 (716,672 um2) | sign-off placement | |
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5; bond pads on TopMetal2 | sign-off routing | open (tool row) |
 | PHY keep-out and analog nets | no core shape, pads only | clean | scripts/check_phy_isolation.py | met |
 | slew, capacitance, fanout | Liberty and SDC | no miss | sign-off | met |
