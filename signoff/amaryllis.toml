@@ -5,14 +5,15 @@ design = "design.json"
 patience = 3
 
 # The routed chip is the ECO variant's (flow/eco.tcl); -D variant=base reads the run
-# before it.
+# before it, and -D work=FOLDER a flow run outside build/flow (FLOW_WORK).
 [vars]
 variant = "eco"
+work = "build/flow"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/amaryllis/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/amaryllis/$variant/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/amaryllis/$variant/6_final.gds"
+synth = "$work/results/ihp-sg13g2/amaryllis/base/1_2_yosys.v"
+odb = "$work/results/ihp-sg13g2/amaryllis/$variant/6_final.odb"
+gds = "$work/results/ihp-sg13g2/amaryllis/$variant/6_final.gds"
 
 # Pads
 # The kit ships Liberty for its pads apart from its cells, and none for the analog pad.
