@@ -29,6 +29,7 @@ PAD_MASTER = "sg13g2_IOPadAnalog"
 ANALOG_PINS = ["rxp", "rxn", "txp", "txn", "avdd[0]", "avdd[1]", "avss[0]", "avss[1]"]
 SUPPLY_PINS = ["VDD", "VSS"]
 PAD_RING = re.compile(r"^(sg13g2_IOPad|sg13g2_Corner|sg13g2_Filler|bondpad_)")
+PAD_RING_CELLS = ["sg13g2_IOPad*", "sg13g2_Corner*", "sg13g2_Filler*", "bondpad_*"]
 # DEF orientations as KLayout rotation codes and mirror flags
 ORIENTATIONS = {"N": (0, False), "W": (1, False), "S": (2, False), "E": (3, False),
                 "FS": (0, True), "FW": (1, True), "FN": (2, True), "FE": (3, True)}
@@ -173,12 +174,20 @@ def pin_region(pins, names, trans, dbu_per_um, layers=None):
     return region
 
 
-def shapes(layout, top, pairs, window):
+def shapes(layout, top, pairs, window, skip=(), only=None):
+    """Shapes of the given layers in a window, leaving out cells whose names match a
+    pattern in skip, or taking only those of the cell named only."""
     region = kdb.Region()
     for layer, datatype in pairs:
         index = layout.find_layer(layer, datatype)
         if index is not None:
-            region += kdb.Region(top.begin_shapes_rec_touching(index, window))
+            found = top.begin_shapes_rec_touching(index, window)
+            for pattern in skip:
+                found.unselect_cells(pattern)
+            if only is not None:
+                found.unselect_all_cells()
+                found.select_cells(only)
+            region += kdb.Region(found)
     region &= kdb.Region(window)
     region.merge()
     return region
@@ -374,12 +383,11 @@ def main():
     area = area.enlarged(round(20 * per_um), round(20 * per_um))
     frame = kdb.Region(area) - kdb.Region(area.enlarged(-per_um, -per_um))
     pad_ring = instances(top, area, lambda name: bool(PAD_RING.match(name)))
-    pad_ring_region = kdb.Region()
-    for _, _, box in pad_ring:
-        pad_ring_region.insert(box)
     other_cells = instances(top, area, lambda name: name != PHY_MASTER and not PAD_RING.match(name)
                             and not name.lower().startswith("via"))
-    analog = {name: shapes(layout, top, layers[name], area) - pad_ring_region for name in STACK}
+    # The pad-ring cells' own layouts are left out, so that a trace ends where it meets
+    # them, while the routes that run inside a pad's outline to its pin stay in.
+    analog = {name: shapes(layout, top, layers[name], area, skip=PAD_RING_CELLS) for name in STACK}
 
     for pin in ANALOG_PINS:
         pad, pad_trans = pads[pin]
@@ -408,14 +416,21 @@ def main():
         padres = pin_region(pad_pins, ["padres"], pad_trans, per_um).sized(per_um // 2)
         if not wire.is_empty() and wire.interacting(padres).is_empty():
             problems.append(f"does not reach {pad}/padres")
-        if not wire.interacting(pin_region(pad_pins, ["pad"], pad_trans, per_um).sized(per_um // 2)).is_empty():
+        # Each layer of the trace against the same layer of the pad pin
+        if any(not trace[name].interacting(pin_region(pad_pins, ["pad"], pad_trans, per_um, [name])).is_empty()
+               for name in STACK):
             problems.append(f"touches {pad}/pad")
         others = pin_region(phy_pins, [name for name in phy_pins if name != pin], phy_trans, per_um)
         if not wire.interacting(others).is_empty():
             problems.append("touches another PHY pin")
-        touched = [name for name, trans, box in pad_ring
-                   if not (name == PAD_MASTER and trans == pad_trans)
-                   and not wire.interacting(kdb.Region(box)).is_empty()]
+        # Another pad-ring cell is touched where the trace meets its own metal
+        touched = []
+        for name, trans, box in pad_ring:
+            if (name == PAD_MASTER and trans == pad_trans) or wire.interacting(kdb.Region(box)).is_empty():
+                continue
+            if any(not trace[layer].interacting(shapes(layout, top, layers[layer], box, only=name)).is_empty()
+                   for layer in STACK):
+                touched.append(name)
         if touched:
             problems.append(f"touches {len(touched)} other pad-ring cells ({touched[0]})")
         cells = [name for name, _, box in other_cells if not wire.interacting(kdb.Region(box)).is_empty()]
