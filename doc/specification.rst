@@ -832,16 +832,16 @@ which would leave 0.07% of utilization in hand, while the routed area moved by
      - 2,506.56 um square, 6.283 mm2
      - ``flow/config.mk``
    * - core
-     - 1,807.68 um wide, 3.266 mm2 of rows
+     - rows of 1,807.68 x 1,803.06 um, 3.259 mm2
      - ``flow/config.mk``
    * - pads
      - 20 per side at a 92 um pitch
      - ``flow/pad_ring.tcl``
-   * - routed standard cells
-     - FLOW5_CELLS
+   * - placed standard cells
+     - 33,747 (705,489 um2)
      - fifth full pass (``runs/flow5.rst``)
    * - utilization
-     - FLOW5_UTIL (limit 53%)
+     - 52.5% (limit 53%)
      - fifth full pass, ``scripts/check_floorplan.py``
 
 Utilization counts the placed standard-cell area plus the SRAM and PHY area

@@ -95,3 +95,12 @@ holds the figures of the last recorded sign-off.
      - clean
      - 34,594, 53.4%
      - runs/flow4.rst
+   * - flow5
+     - RTL ea86c14, flow 05339b9, die 2,506.56 um
+     - sealed and filled GDS after the ECO, whole sign-off, recorded
+     - +0.274 / 0 (shift, capture); +0.670 (func)
+     - +0.070 (fast, all modes)
+     - 0
+     - clean
+     - 33,747, 52.5%
+     - runs/flow5.rst

@@ -3,17 +3,17 @@ amaryllis,bench_frame_cycles,32
 amaryllis,bench_hf_iq_latency,9
 amaryllis,bench_hf_tx_latency,7
 amaryllis,bench_iq_words_per_frame,15
-amaryllis,cell_area_um2,716672
-amaryllis,core_area_um2,3.22759e+06
-amaryllis,die_area_um2,6.23241e+06
-amaryllis,excepted_endpoints,2166
+amaryllis,cell_area_um2,705490
+amaryllis,core_area_um2,3.25936e+06
+amaryllis,die_area_um2,6.28284e+06
+amaryllis,excepted_endpoints,2138
 amaryllis,exceptions,41
-amaryllis,hold_slack_ns,0.089092
+amaryllis,hold_slack_ns,0.069813
 amaryllis,max_delays_ns,8
 amaryllis,multicycles,3
 amaryllis,period_ns,8.138
-amaryllis,power_mw,65.1903
-amaryllis,setup_slack_ns,-0.129838
+amaryllis,power_mw,66.0026
+amaryllis,setup_slack_ns,0.274326
 amaryllis,synth_cells,24445
-amaryllis,timed_endpoints,43229
-amaryllis,wire_length_um,1.97968e+06
+amaryllis,timed_endpoints,43232
+amaryllis,wire_length_um,1.95277e+06

@@ -7,7 +7,7 @@ bridges the link's Ethernet channel to RMII and its HDLC channel to an SPI
 host. It is one flat IHP SG13G2 chip at 122.88 MHz in an 80-lead QFN, with
 eight SRAMs, a pad ring and the PHY as a black box whose views are in views/.
 
-![routed chip, run flow4](runs/layout.png)
+![routed chip, run flow5](runs/layout.png)
 
 The specification is in doc/ (reStructuredText): doc/specification.rst,
 doc/interface.rst (ports, SPI protocol and registers), doc/design_review.rst
@@ -18,31 +18,32 @@ that decided something.
 
 The chip is **not signed off**. The RTL is frozen at commit ea86c14: from
 there on, rtl/ changes only with a reason from a report, a review finding or
-a failing test. The last whole sign-off (`flow4`, runs/flow4.rst, RTL and flow
-of commit ea86c14, build/signoff/flow4, recorded in runs/signoff.csv) passed
-27 checks and failed one: func setup by 0.130 ns on one crossing path that
-the flow's hold repair had loaded with delay cells. The ECO now swaps such
-cells for buffers, and the outline is set for 53% from flow4's routed area
-(2,506.56 um); neither is measured yet. Each miss stands in signoff/pending.
+a failing test. The last whole sign-off (`flow5`, runs/flow5.rst: RTL of
+commit ea86c14, flow of commit 05339b9, die 2,506.56 um; build/signoff/flow5,
+recorded in runs/signoff.csv) failed no check of function, timing or layout,
+and left one item open in signoff/pending: the bond pads' TopMetal2 pins
+count as signal wiring above Metal5, a `tool:` row. The project's own checks
+(`make own-checks`) all pass on the same database.
 
-| target | limit | measured on flow4 | source | state |
+| target | limit | measured on flow5 | source | state |
 |---|---|---|---|---|
-| clk_core setup, slow corner, extracted | slack >= 0 at 8.138 ns | -0.130 ns (func, one crossing path) | sign-off | open |
-| hold, fast corner, all modes | slack >= 0 | +0.089 ns | sign-off | met |
-| PHY receive / transmit windows | 3.6 ns; 3.2 / 0.2 ns | worst slack 0.103 ns (receive hold, fast) | scripts/phy_interface_slack.tcl | met |
-| clk_core insertion from the pad | at most 3.5 ns | 3.160 ns | scripts/clock_tree_report.tcl | met |
-| clk_core skew | at most 0.6 ns | 0.421 ns | scripts/clock_tree_report.tcl | met |
-| core utilisation | 53% | 53.4% on the 2,496.48 um die | scripts/check_floorplan.py | open |
-| placed cells | about 31,000 | 34,594 (716,672 um2) | sign-off placement | |
+| setup, slow corner, extracted, all modes | slack >= 0 at 8.138 ns | +0.274 ns (shift, capture), +0.670 ns (func) | sign-off | met |
+| hold, fast corner, all modes | slack >= 0 | +0.070 ns | sign-off | met |
+| PHY receive / transmit windows | 3.6 ns; 3.2 / 0.2 ns | worst slack 0.109 ns (receive hold, fast) | scripts/phy_interface_slack.tcl | met |
+| clk_core insertion from the pad | at most 3.5 ns | 3.148 ns | scripts/clock_tree_report.tcl | met |
+| clk_core skew | at most 0.6 ns | 0.439 ns | scripts/clock_tree_report.tcl | met |
+| core utilisation | 53% | 52.5% on a 2,506.56 um die | scripts/check_floorplan.py, sign-off placement | met |
+| placed cells | about 31,000 | 33,747 (705,489 um2) | sign-off placement | |
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5; bond pads on TopMetal2 | sign-off routing | open (tool row) |
 | PHY keep-out and analog nets | no core shape, pads only | clean | scripts/check_phy_isolation.py | met |
 | slew, capacitance, fanout | Liberty and SDC | no miss | sign-off | met |
 | DRC | no marker | clean | sign-off | met |
 | LVS | clean | clean | sign-off | met |
-| power | | 65.19 mW, typical, test=workload | sign-off | |
-| static IR drop | 3% per rail | 0.44% VDD, 0.40% VSS | sign-off | met |
+| power | | 66.0 mW, typical, test=workload | sign-off | |
+| static IR drop | 3% per rail | 0.47% VDD, 0.43% VSS | sign-off | met |
 | bench, gate-level simulation | every run | 9 of 9 on RTL; 18 of 18 on netlists | sign-off | met |
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | pass; 26 of 30 and 16 of 20 | sign-off | met |
+| scan shift | every chain | 16 chains of 370 to 371 flops | scripts/scan_shift.sh | met |
 | frame_cycles | at most 32 | 32 | test=workload | met |
 | iq_words_per_frame | at least 15 | 15 | test=workload | met |
 | hf_tx_latency | at most 8 cycles | 7 (at every comma offset) | test=workload, test=comma | met |
@@ -52,13 +53,12 @@ Closed: every unit and macro is in at full size; `ETH_DESC_DEPTH` is 32 from
 the placed counts (runs/sizing.rst); the hyperframe loop takes 7 and 9 cycles
 at 1228.8 Mbit/s and 8 and 9 at 614.4 Mbit/s at every comma offset; the bench,
 gate-level simulation, coverage and mutants pass on the frozen RTL; the routed
-chip meets hold in the func, shift and capture modes at every corner, the
-clock insertion and skew targets, the PHY keep-out, slew and load limits, DRC
-(density included), LVS, power and IR drop; scan shifts through all 16 chains.
+chip meets setup and hold in the func, shift and capture modes at every
+corner, the clock insertion and skew targets, 53% utilisation, the PHY
+keep-out, slew and load limits, DRC (density included), LVS, power and IR
+drop; scan shifts through all 16 chains.
 
 Open:
-- func setup on one Ethernet queue crossing (-0.130 ns) and utilisation
-  (53.4%): fixed in the flow and the outline, not yet routed.
 - the bond pads on TopMetal2 fail sign-off's signal top-layer rule (a `tool:`
   row in signoff/pending; the core's signal routing stays on Metal2 to Metal5,
   as scripts/check_floorplan.py shows).
@@ -72,6 +72,8 @@ Open:
 - after the far end switches rate, downlink words decoded from noise may
   reach the FPGA until sync is lost; whether they must be dropped is an open
   point of the specification.
+- sign-off leaves the kit's extra DRC rules out on a design of this size, as
+  at a release.
 
 ## Tools
 
