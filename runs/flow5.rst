@@ -9,7 +9,8 @@ FLOW_WORK=build/flow5``), beside the fourth pass's sign-off, and was signed
 off whole with ``-D work=build/flow5 --record`` into ``build/signoff/flow5``
 (15 threads, 17 minutes), followed by ``make own-checks FLOW_WORK=build/flow5``.
 With the slack row out of signoff/pending, sign-off ran again into
-``build/signoff/flow5b``.
+``build/signoff/flow5b`` (``--record``) and ended SIGNOFF OPEN: 28 checks
+passed and routing stays open on the ``tool:`` row below.
 
 Run
 ---

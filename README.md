@@ -19,10 +19,10 @@ that decided something.
 The chip is **not signed off**. The RTL is frozen at commit ea86c14: from
 there on, rtl/ changes only with a reason from a report, a review finding or
 a failing test. The last whole sign-off (`flow5`, runs/flow5.rst: RTL of
-commit ea86c14, flow of commit 05339b9, die 2,506.56 um; build/signoff/flow5,
-recorded in runs/signoff.csv) failed no check of function, timing or layout,
-and left one item open in signoff/pending: the bond pads' TopMetal2 pins
-count as signal wiring above Metal5, a `tool:` row. The project's own checks
+commit ea86c14, flow of commit 05339b9, die 2,506.56 um; build/signoff/flow5b,
+recorded in runs/signoff.csv) ended SIGNOFF OPEN: 28 checks passed, none
+failed, and one item stays open in signoff/pending, the bond pads' TopMetal2
+pins counted as signal wiring above Metal5 (a `tool:` row). The project's own checks
 (`make own-checks`) all pass on the same database.
 
 | target | limit | measured on flow5 | source | state |
