@@ -4,6 +4,7 @@ SHELL := /bin/bash
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR ?= /tmp
+export PYTHON_EXE ?= /opt/eda/bin/python3
 
 CONFIG = signoff/amaryllis.toml
 SIGNOFF_THREADS ?= 8

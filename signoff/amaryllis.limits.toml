@@ -129,3 +129,9 @@ max = 8
 [[goal]]
 figure = "bench_hf_iq_latency"
 max = 12
+
+# die outline for 53% core utilisation, fixed at RTL freeze: 2,506.56 um square
+
+[[goal]]
+figure = "die_area_um2"
+max = 6283000
