@@ -162,7 +162,15 @@ only slave on its SPI bus.
      - valid at most 15 ns after, so the host has 10 ns of setup at 20 MHz
    * - ``tick_10ms``, ``alarm``, ``spi_irq_n``
      -
-     - asynchronous, with no timing relation to the host
+     - asynchronous, with no timing relation to the host, settled within two
+       cycles of their own clock into 10 pF
+   * - every signal input, test modes
+     - ``clk_core`` rising at the pad, 25 MHz
+     - the tester changes it from 10 ns to 20 ns after the edge
+   * - every signal output, test modes
+     - ``clk_core`` rising at the pad, 25 MHz
+     - valid 3 ns before the next edge into 10 pF, not changing before the
+       edge
 
 PHY macro pins
 --------------

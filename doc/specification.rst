@@ -47,16 +47,20 @@ design needs no timing across a block boundary. The limits of the level are in
      - 1
      - 0
      - every domain on ``clk_core``
-     - the project's capture timing run, both corners
+     - sign-off, both corners
 
-Capture needs its own timing run. In ``func`` the paths between clock domains
-are asynchronous and carry no hold check, and in ``shift`` the scan input is
-selected, so neither mode times a Gray pointer flop feeding the first flop of
-its synchroniser on one shared clock. In capture both flops take the same
-``clk_core`` edge through different branches of the tree, so a hold race there
-fails a good die on the tester. The capture run uses the ``shift`` clock
-definitions with ``scan_en`` at 0 and none of the functional asynchronous
-exceptions.
+Each mode has its own constraints file in ``constraints/``
+(``amaryllis_func.sdc``, ``amaryllis_shift.sdc`` and
+``amaryllis_capture.sdc``), and sign-off times all three at the slow and the
+fast corner. Capture needs a mode of its own. In ``func`` the paths between
+clock domains are asynchronous and carry no hold check, and in ``shift`` the
+scan input is selected, so neither mode times a Gray pointer flop feeding the
+first flop of its synchroniser on one shared clock. In capture both flops take
+the same ``clk_core`` edge through different branches of the tree, so a hold
+race there fails a good die on the tester. The ``capture`` constraints use the
+``shift`` clock definitions with ``scan_en`` at 0 and none of the functional
+asynchronous exceptions. A gate-level simulation of one capture pulse with the
+routed delays (``make capture-sim``) backs the timing run up.
 
 Clocks
 ------
@@ -80,6 +84,12 @@ Clocks
      - 40.0
      - shift, capture
      - every register, through the test clock muxes
+   * - ``rx_clk``
+     - PHY pin ``u_phy/rx_clk``
+     - 8.138
+     - shift, capture
+     - nothing in the core, since the rx clock mux selects ``clk_core``. The
+       PHY keeps running, so its receive and status outputs change on it.
    * - ``dl_iq_clk``
      - generated on port ``dl_iq_clk``, ``clk_core`` divided by 2
      - 16.276
@@ -109,8 +119,11 @@ Clocks
 Every clock has 250 ps of setup and 50 ps of hold uncertainty. ``rx_clk`` is
 61.44 MHz at 614.4 Mbit/s, and the 8.138 ns period in the table covers both
 rates. In test mode a ``clock_mux`` in front of each of ``rx_clk``,
-``ul_iq_clk``, ``rmii_ref_clk`` and ``spi_sclk`` selects ``clk_core``, so the
-shift and capture modes have one clock.
+``ul_iq_clk``, ``rmii_ref_clk`` and ``spi_sclk`` selects ``clk_core``, so
+every register of the shift and capture modes is on one clock. The PHY's
+outputs stay on its own ``rx_clk``. They reach only synchronisers and receive
+registers, whose captures the test patterns mask, so those paths have an
+8.0 ns bound and no hold check in the test modes.
 
 There is no divided clock tree. The downlink output registers are
 ``clk_core`` leaves that load every second cycle, on the edge where
@@ -1029,8 +1042,11 @@ Full scan with 16 chains from ``ul_iq_data`` to ``dl_iq_data``, shifted at
 gated by ``sg13g2_slgcp_1`` behind the wrapper ``clock_gate``, with the test
 enable on ``scan_en``. In test mode every domain clock is ``clk_core`` and
 each domain's reset synchroniser is bypassed by ``rst_n``, so the tester
-controls both. No chain ends on a synchroniser's first stage. The capture
-mode is timed on its own, as described under `Levels and names`_.
+controls both. No chain ends on a synchroniser's first stage. The tester
+holds ``rst_n`` released and the other clock pins low, changes its inputs
+between 10 ns and 20 ns after each ``clk_core`` edge and strobes the outputs
+3 ns before the next one. The capture mode is timed on its own, as described
+under `Levels and names`_.
 
 Verification
 ------------
