@@ -12,7 +12,7 @@ SIGNOFF_THREADS ?= 8
 include flow/flow.mk
 
 .PHONY: ci model cases bench xcheck check-function check-early check-floorplan \
-        place route signoff own-checks scan-shift clock-tree phy-slack phy-isolation views clean
+        place route signoff own-checks scan-shift clock-tree phy-slack phy-isolation views phy-views clean
 
 # The test command of the README: every check that a landing must pass
 ci: model xcheck check-function place check-early check-floorplan
@@ -52,7 +52,7 @@ check-floorplan:
 route: flow-route
 
 # Whole sign-off on the routed chip, then the project's own checks
-signoff: flow-final
+signoff: flow-final phy-views
 	signoff run $(CONFIG) -j $(SIGNOFF_THREADS)
 	$(MAKE) own-checks
 
@@ -74,17 +74,34 @@ phy-slack:
 phy-isolation:
 	$(PYTHON_EXE) scripts/check_phy_isolation.py --gds $(FINAL_RESULTS)/6_final.gds
 
-# Hand-off views of the routed chip: GDS, LEF, Liberty, netlist, SPEF, SDC, pad list
+# Hand-off views of the routed chip: GDS, LEF, Liberty, netlist, SPEF, SDC, PHY views, pad list
+# The flow runs only where its final files are missing, never because of their dates.
 HANDOFF = build/handoff
-views:
+FINAL_FILES = $(FINAL_RESULTS)/6_final.odb $(FINAL_RESULTS)/6_final.gds $(FINAL_RESULTS)/6_final.v
+$(FINAL_FILES) &:
+	$(MAKE) --no-print-directory flow-final
+
+$(FLOW_WORK)/views/serdes_phy.gds: | $(FINAL_FILES)
+	$(MAKE) --no-print-directory flow-sources
+
+views: | $(FINAL_FILES) $(FLOW_WORK)/views/serdes_phy.gds
 	mkdir -p $(HANDOFF)
 	cp $(FINAL_RESULTS)/6_final.gds $(HANDOFF)/amaryllis_chip.gds
 	cp $(FINAL_RESULTS)/6_final.v $(HANDOFF)/amaryllis_chip.v
-	cp $(FINAL_RESULTS)/6_final.spef $(HANDOFF)/amaryllis_chip.spef
 	cp constraints/amaryllis_func.sdc constraints/amaryllis_shift.sdc constraints/amaryllis_capture.sdc $(HANDOFF)/
-	cp views/serdes_phy.lef views/serdes_phy_*.lib views/serdes_phy_model.sv $(FLOW_WORK)/views/serdes_phy.gds $(HANDOFF)/
-	ODB_FILE=$(FINAL_RESULTS)/6_final.odb SPEF_FILE=$(FINAL_RESULTS)/6_final.spef HANDOFF_DIR=$(HANDOFF) \
-	  openroad -no_init -exit scripts/handoff_views.tcl
+	cp views/serdes_phy.lef views/serdes_phy_*.lib views/sg13g2_IOPadAnalog.lib views/serdes_phy_model.sv \
+	  $(FLOW_WORK)/views/serdes_phy.gds $(HANDOFF)/
+	ODB_FILE=$(FINAL_RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF) \
+	  openroad -no_init -exit -threads 2 scripts/handoff_views.tcl
+	$(PYTHON_EXE) scripts/check_pad_list.py $(HANDOFF)/amaryllis_chip_pads.csv doc/integration.rst
+
+# Fresh copy of the PHY's generated views, rewritten only where their content changes
+PHY_VIEWS_BUILD = build/views
+phy-views:
+	rm -rf $(PHY_VIEWS_BUILD)/new
+	$(PYTHON_EXE) views/serdes_phy_views.py $(PHY_VIEWS_BUILD)/new
+	rsync -rc $(PHY_VIEWS_BUILD)/new/ $(PHY_VIEWS_BUILD)/
+	rm -rf $(PHY_VIEWS_BUILD)/new
 
 clean:
 	rm -rf build/flow build/signoff build/bench

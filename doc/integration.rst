@@ -20,6 +20,751 @@ The PHY's eight pads (``phy_rxp``, ``phy_rxn``, ``phy_txp``, ``phy_txn``,
 the core supply pads and the ``clk_core`` corner, so the SFP traces and the
 PHY's analog supply can stay short and away from the IQ buses.
 
+Leads are numbered in the usual QFN way, counter-clockwise seen from the top,
+with lead 1 at the north end of the west side. Leads 1 to 20 run down the west
+side, 21 to 40 along the south side from west to east, 41 to 60 up the east
+side and 61 to 80 along the north side from east to west. The site column
+counts along each side as the specification's pad table does, from the west on
+the north and south sides and from the north on the east and west sides. The
+drive column gives the output cell's current, and the supply column the rails
+of the pad's own circuit, or for a supply pad the pair that it belongs to.
+``make views`` writes the same list from the routed database
+(``amaryllis_chip_pads.csv``) and fails, printing each lead that differs,
+unless the two agree.
+
+.. list-table:: Pads by lead
+   :header-rows: 1
+
+   * - lead
+     - side
+     - site
+     - instance
+     - cell
+     - signal
+     - direction
+     - drive
+     - supply
+   * - 1
+     - west
+     - 1
+     - ``u_pad_spi_sclk``
+     - ``sg13g2_IOPadIn``
+     - ``spi_sclk``
+     - input
+     - input
+     - IOVDD/IOVSS
+   * - 2
+     - west
+     - 2
+     - ``u_pad_spi_cs_n``
+     - ``sg13g2_IOPadIn``
+     - ``spi_cs_n``
+     - input
+     - input
+     - IOVDD/IOVSS
+   * - 3
+     - west
+     - 3
+     - ``u_pad_spi_mosi``
+     - ``sg13g2_IOPadIn``
+     - ``spi_mosi``
+     - input
+     - input
+     - IOVDD/IOVSS
+   * - 4
+     - west
+     - 4
+     - ``u_pad_spi_miso``
+     - ``sg13g2_IOPadOut4mA``
+     - ``spi_miso``
+     - output
+     - 4 mA
+     - IOVDD/IOVSS
+   * - 5
+     - west
+     - 5
+     - ``u_pad_spi_irq_n``
+     - ``sg13g2_IOPadOut4mA``
+     - ``spi_irq_n``
+     - output
+     - 4 mA
+     - IOVDD/IOVSS
+   * - 6
+     - west
+     - 6
+     - ``u_pad_vdd_0``
+     - ``sg13g2_IOPadVdd``
+     - VDD
+     - power
+     - supply
+     - VDD/VSS
+   * - 7
+     - west
+     - 7
+     - ``u_pad_vss_0``
+     - ``sg13g2_IOPadVss``
+     - VSS
+     - ground
+     - supply
+     - VDD/VSS
+   * - 8
+     - west
+     - 8
+     - ``u_pad_iovdd_1``
+     - ``sg13g2_IOPadIOVdd``
+     - IOVDD
+     - power
+     - supply
+     - IOVDD/IOVSS
+   * - 9
+     - west
+     - 9
+     - ``u_pad_iovss_1``
+     - ``sg13g2_IOPadIOVss``
+     - IOVSS
+     - ground
+     - supply
+     - IOVDD/IOVSS
+   * - 10
+     - west
+     - 10
+     - ``u_pad_rmii_ref_clk``
+     - ``sg13g2_IOPadIn``
+     - ``rmii_ref_clk``
+     - input
+     - input
+     - IOVDD/IOVSS
+   * - 11
+     - west
+     - 11
+     - ``u_pad_rmii_crs_dv``
+     - ``sg13g2_IOPadIn``
+     - ``rmii_crs_dv``
+     - input
+     - input
+     - IOVDD/IOVSS
+   * - 12
+     - west
+     - 12
+     - ``u_pad_rmii_rxd_0``
+     - ``sg13g2_IOPadIn``
+     - ``rmii_rxd[0]``
+     - input
+     - input
+     - IOVDD/IOVSS
+   * - 13
+     - west
+     - 13
+     - ``u_pad_rmii_rxd_1``
+     - ``sg13g2_IOPadIn``
+     - ``rmii_rxd[1]``
+     - input
+     - input
+     - IOVDD/IOVSS
+   * - 14
+     - west
+     - 14
+     - ``u_pad_rmii_tx_en``
+     - ``sg13g2_IOPadOut4mA``
+     - ``rmii_tx_en``
+     - output
+     - 4 mA
+     - IOVDD/IOVSS
+   * - 15
+     - west
+     - 15
+     - ``u_pad_rmii_txd_0``
+     - ``sg13g2_IOPadOut4mA``
+     - ``rmii_txd[0]``
+     - output
+     - 4 mA
+     - IOVDD/IOVSS
+   * - 16
+     - west
+     - 16
+     - ``u_pad_rmii_txd_1``
+     - ``sg13g2_IOPadOut4mA``
+     - ``rmii_txd[1]``
+     - output
+     - 4 mA
+     - IOVDD/IOVSS
+   * - 17
+     - west
+     - 17
+     - ``u_pad_vdd_1``
+     - ``sg13g2_IOPadVdd``
+     - VDD
+     - power
+     - supply
+     - VDD/VSS
+   * - 18
+     - west
+     - 18
+     - ``u_pad_vss_1``
+     - ``sg13g2_IOPadVss``
+     - VSS
+     - ground
+     - supply
+     - VDD/VSS
+   * - 19
+     - west
+     - 19
+     - ``u_pad_iovdd_2``
+     - ``sg13g2_IOPadIOVdd``
+     - IOVDD
+     - power
+     - supply
+     - IOVDD/IOVSS
+   * - 20
+     - west
+     - 20
+     - ``u_pad_iovss_2``
+     - ``sg13g2_IOPadIOVss``
+     - IOVSS
+     - ground
+     - supply
+     - IOVDD/IOVSS
+   * - 21
+     - south
+     - 1
+     - ``u_pad_ul_iq_data_0``
+     - ``sg13g2_IOPadIn``
+     - ``ul_iq_data[0]``
+     - input
+     - input
+     - IOVDD/IOVSS
+   * - 22
+     - south
+     - 2
+     - ``u_pad_ul_iq_data_1``
+     - ``sg13g2_IOPadIn``
+     - ``ul_iq_data[1]``
+     - input
+     - input
+     - IOVDD/IOVSS
+   * - 23
+     - south
+     - 3
+     - ``u_pad_ul_iq_data_2``
+     - ``sg13g2_IOPadIn``
+     - ``ul_iq_data[2]``
+     - input
+     - input
+     - IOVDD/IOVSS
+   * - 24
+     - south
+     - 4
+     - ``u_pad_ul_iq_data_3``
+     - ``sg13g2_IOPadIn``
+     - ``ul_iq_data[3]``
+     - input
+     - input
+     - IOVDD/IOVSS
+   * - 25
+     - south
+     - 5
+     - ``u_pad_ul_iq_data_4``
+     - ``sg13g2_IOPadIn``
+     - ``ul_iq_data[4]``
+     - input
+     - input
+     - IOVDD/IOVSS
+   * - 26
+     - south
+     - 6
+     - ``u_pad_ul_iq_data_5``
+     - ``sg13g2_IOPadIn``
+     - ``ul_iq_data[5]``
+     - input
+     - input
+     - IOVDD/IOVSS
+   * - 27
+     - south
+     - 7
+     - ``u_pad_ul_iq_data_6``
+     - ``sg13g2_IOPadIn``
+     - ``ul_iq_data[6]``
+     - input
+     - input
+     - IOVDD/IOVSS
+   * - 28
+     - south
+     - 8
+     - ``u_pad_ul_iq_data_7``
+     - ``sg13g2_IOPadIn``
+     - ``ul_iq_data[7]``
+     - input
+     - input
+     - IOVDD/IOVSS
+   * - 29
+     - south
+     - 9
+     - ``u_pad_ul_iq_frame``
+     - ``sg13g2_IOPadIn``
+     - ``ul_iq_frame``
+     - input
+     - input
+     - IOVDD/IOVSS
+   * - 30
+     - south
+     - 10
+     - ``u_pad_ul_iq_clk``
+     - ``sg13g2_IOPadIn``
+     - ``ul_iq_clk``
+     - input
+     - input
+     - IOVDD/IOVSS
+   * - 31
+     - south
+     - 11
+     - ``u_pad_iovdd_0``
+     - ``sg13g2_IOPadIOVdd``
+     - IOVDD
+     - power
+     - supply
+     - IOVDD/IOVSS
+   * - 32
+     - south
+     - 12
+     - ``u_pad_ul_iq_valid``
+     - ``sg13g2_IOPadIn``
+     - ``ul_iq_valid``
+     - input
+     - input
+     - IOVDD/IOVSS
+   * - 33
+     - south
+     - 13
+     - ``u_pad_ul_iq_data_8``
+     - ``sg13g2_IOPadIn``
+     - ``ul_iq_data[8]``
+     - input
+     - input
+     - IOVDD/IOVSS
+   * - 34
+     - south
+     - 14
+     - ``u_pad_ul_iq_data_9``
+     - ``sg13g2_IOPadIn``
+     - ``ul_iq_data[9]``
+     - input
+     - input
+     - IOVDD/IOVSS
+   * - 35
+     - south
+     - 15
+     - ``u_pad_ul_iq_data_10``
+     - ``sg13g2_IOPadIn``
+     - ``ul_iq_data[10]``
+     - input
+     - input
+     - IOVDD/IOVSS
+   * - 36
+     - south
+     - 16
+     - ``u_pad_ul_iq_data_11``
+     - ``sg13g2_IOPadIn``
+     - ``ul_iq_data[11]``
+     - input
+     - input
+     - IOVDD/IOVSS
+   * - 37
+     - south
+     - 17
+     - ``u_pad_ul_iq_data_12``
+     - ``sg13g2_IOPadIn``
+     - ``ul_iq_data[12]``
+     - input
+     - input
+     - IOVDD/IOVSS
+   * - 38
+     - south
+     - 18
+     - ``u_pad_ul_iq_data_13``
+     - ``sg13g2_IOPadIn``
+     - ``ul_iq_data[13]``
+     - input
+     - input
+     - IOVDD/IOVSS
+   * - 39
+     - south
+     - 19
+     - ``u_pad_ul_iq_data_14``
+     - ``sg13g2_IOPadIn``
+     - ``ul_iq_data[14]``
+     - input
+     - input
+     - IOVDD/IOVSS
+   * - 40
+     - south
+     - 20
+     - ``u_pad_ul_iq_data_15``
+     - ``sg13g2_IOPadIn``
+     - ``ul_iq_data[15]``
+     - input
+     - input
+     - IOVDD/IOVSS
+   * - 41
+     - east
+     - 20
+     - ``u_pad_clk_core``
+     - ``sg13g2_IOPadIn``
+     - ``clk_core``
+     - input
+     - input
+     - IOVDD/IOVSS
+   * - 42
+     - east
+     - 19
+     - ``u_pad_phy_avss_1``
+     - ``sg13g2_IOPadAnalog``
+     - ``phy_avss[1]``
+     - inout
+     - analog
+     - PHY analog
+   * - 43
+     - east
+     - 18
+     - ``u_pad_phy_txn``
+     - ``sg13g2_IOPadAnalog``
+     - ``phy_txn``
+     - inout
+     - analog
+     - PHY analog
+   * - 44
+     - east
+     - 17
+     - ``u_pad_phy_txp``
+     - ``sg13g2_IOPadAnalog``
+     - ``phy_txp``
+     - inout
+     - analog
+     - PHY analog
+   * - 45
+     - east
+     - 16
+     - ``u_pad_phy_avdd_1``
+     - ``sg13g2_IOPadAnalog``
+     - ``phy_avdd[1]``
+     - inout
+     - analog
+     - PHY analog
+   * - 46
+     - east
+     - 15
+     - ``u_pad_phy_avdd_0``
+     - ``sg13g2_IOPadAnalog``
+     - ``phy_avdd[0]``
+     - inout
+     - analog
+     - PHY analog
+   * - 47
+     - east
+     - 14
+     - ``u_pad_phy_rxn``
+     - ``sg13g2_IOPadAnalog``
+     - ``phy_rxn``
+     - inout
+     - analog
+     - PHY analog
+   * - 48
+     - east
+     - 13
+     - ``u_pad_phy_rxp``
+     - ``sg13g2_IOPadAnalog``
+     - ``phy_rxp``
+     - inout
+     - analog
+     - PHY analog
+   * - 49
+     - east
+     - 12
+     - ``u_pad_phy_avss_0``
+     - ``sg13g2_IOPadAnalog``
+     - ``phy_avss[0]``
+     - inout
+     - analog
+     - PHY analog
+   * - 50
+     - east
+     - 11
+     - ``u_pad_vss_3``
+     - ``sg13g2_IOPadVss``
+     - VSS
+     - ground
+     - supply
+     - VDD/VSS
+   * - 51
+     - east
+     - 10
+     - ``u_pad_vdd_3``
+     - ``sg13g2_IOPadVdd``
+     - VDD
+     - power
+     - supply
+     - VDD/VSS
+   * - 52
+     - east
+     - 9
+     - ``u_pad_iovss_3``
+     - ``sg13g2_IOPadIOVss``
+     - IOVSS
+     - ground
+     - supply
+     - IOVDD/IOVSS
+   * - 53
+     - east
+     - 8
+     - ``u_pad_iovdd_3``
+     - ``sg13g2_IOPadIOVdd``
+     - IOVDD
+     - power
+     - supply
+     - IOVDD/IOVSS
+   * - 54
+     - east
+     - 7
+     - ``u_pad_vss_2``
+     - ``sg13g2_IOPadVss``
+     - VSS
+     - ground
+     - supply
+     - VDD/VSS
+   * - 55
+     - east
+     - 6
+     - ``u_pad_vdd_2``
+     - ``sg13g2_IOPadVdd``
+     - VDD
+     - power
+     - supply
+     - VDD/VSS
+   * - 56
+     - east
+     - 5
+     - ``u_pad_alarm``
+     - ``sg13g2_IOPadOut4mA``
+     - ``alarm``
+     - output
+     - 4 mA
+     - IOVDD/IOVSS
+   * - 57
+     - east
+     - 4
+     - ``u_pad_tick_10ms``
+     - ``sg13g2_IOPadOut4mA``
+     - ``tick_10ms``
+     - output
+     - 4 mA
+     - IOVDD/IOVSS
+   * - 58
+     - east
+     - 3
+     - ``u_pad_scan_en``
+     - ``sg13g2_IOPadIn``
+     - ``scan_en``
+     - input
+     - input
+     - IOVDD/IOVSS
+   * - 59
+     - east
+     - 2
+     - ``u_pad_test_mode``
+     - ``sg13g2_IOPadIn``
+     - ``test_mode``
+     - input
+     - input
+     - IOVDD/IOVSS
+   * - 60
+     - east
+     - 1
+     - ``u_pad_rst_n``
+     - ``sg13g2_IOPadIn``
+     - ``rst_n``
+     - input
+     - input
+     - IOVDD/IOVSS
+   * - 61
+     - north
+     - 20
+     - ``u_pad_dl_iq_data_15``
+     - ``sg13g2_IOPadOut16mA``
+     - ``dl_iq_data[15]``
+     - output
+     - 16 mA
+     - IOVDD/IOVSS
+   * - 62
+     - north
+     - 19
+     - ``u_pad_dl_iq_data_14``
+     - ``sg13g2_IOPadOut16mA``
+     - ``dl_iq_data[14]``
+     - output
+     - 16 mA
+     - IOVDD/IOVSS
+   * - 63
+     - north
+     - 18
+     - ``u_pad_dl_iq_data_13``
+     - ``sg13g2_IOPadOut16mA``
+     - ``dl_iq_data[13]``
+     - output
+     - 16 mA
+     - IOVDD/IOVSS
+   * - 64
+     - north
+     - 17
+     - ``u_pad_dl_iq_data_12``
+     - ``sg13g2_IOPadOut16mA``
+     - ``dl_iq_data[12]``
+     - output
+     - 16 mA
+     - IOVDD/IOVSS
+   * - 65
+     - north
+     - 16
+     - ``u_pad_dl_iq_data_11``
+     - ``sg13g2_IOPadOut16mA``
+     - ``dl_iq_data[11]``
+     - output
+     - 16 mA
+     - IOVDD/IOVSS
+   * - 66
+     - north
+     - 15
+     - ``u_pad_dl_iq_data_10``
+     - ``sg13g2_IOPadOut16mA``
+     - ``dl_iq_data[10]``
+     - output
+     - 16 mA
+     - IOVDD/IOVSS
+   * - 67
+     - north
+     - 14
+     - ``u_pad_dl_iq_data_9``
+     - ``sg13g2_IOPadOut16mA``
+     - ``dl_iq_data[9]``
+     - output
+     - 16 mA
+     - IOVDD/IOVSS
+   * - 68
+     - north
+     - 13
+     - ``u_pad_dl_iq_data_8``
+     - ``sg13g2_IOPadOut16mA``
+     - ``dl_iq_data[8]``
+     - output
+     - 16 mA
+     - IOVDD/IOVSS
+   * - 69
+     - north
+     - 12
+     - ``u_pad_dl_iq_valid``
+     - ``sg13g2_IOPadOut16mA``
+     - ``dl_iq_valid``
+     - output
+     - 16 mA
+     - IOVDD/IOVSS
+   * - 70
+     - north
+     - 11
+     - ``u_pad_iovss_0``
+     - ``sg13g2_IOPadIOVss``
+     - IOVSS
+     - ground
+     - supply
+     - IOVDD/IOVSS
+   * - 71
+     - north
+     - 10
+     - ``u_pad_dl_iq_clk``
+     - ``sg13g2_IOPadOut16mA``
+     - ``dl_iq_clk``
+     - output
+     - 16 mA
+     - IOVDD/IOVSS
+   * - 72
+     - north
+     - 9
+     - ``u_pad_dl_iq_frame``
+     - ``sg13g2_IOPadOut16mA``
+     - ``dl_iq_frame``
+     - output
+     - 16 mA
+     - IOVDD/IOVSS
+   * - 73
+     - north
+     - 8
+     - ``u_pad_dl_iq_data_7``
+     - ``sg13g2_IOPadOut16mA``
+     - ``dl_iq_data[7]``
+     - output
+     - 16 mA
+     - IOVDD/IOVSS
+   * - 74
+     - north
+     - 7
+     - ``u_pad_dl_iq_data_6``
+     - ``sg13g2_IOPadOut16mA``
+     - ``dl_iq_data[6]``
+     - output
+     - 16 mA
+     - IOVDD/IOVSS
+   * - 75
+     - north
+     - 6
+     - ``u_pad_dl_iq_data_5``
+     - ``sg13g2_IOPadOut16mA``
+     - ``dl_iq_data[5]``
+     - output
+     - 16 mA
+     - IOVDD/IOVSS
+   * - 76
+     - north
+     - 5
+     - ``u_pad_dl_iq_data_4``
+     - ``sg13g2_IOPadOut16mA``
+     - ``dl_iq_data[4]``
+     - output
+     - 16 mA
+     - IOVDD/IOVSS
+   * - 77
+     - north
+     - 4
+     - ``u_pad_dl_iq_data_3``
+     - ``sg13g2_IOPadOut16mA``
+     - ``dl_iq_data[3]``
+     - output
+     - 16 mA
+     - IOVDD/IOVSS
+   * - 78
+     - north
+     - 3
+     - ``u_pad_dl_iq_data_2``
+     - ``sg13g2_IOPadOut16mA``
+     - ``dl_iq_data[2]``
+     - output
+     - 16 mA
+     - IOVDD/IOVSS
+   * - 79
+     - north
+     - 2
+     - ``u_pad_dl_iq_data_1``
+     - ``sg13g2_IOPadOut16mA``
+     - ``dl_iq_data[1]``
+     - output
+     - 16 mA
+     - IOVDD/IOVSS
+   * - 80
+     - north
+     - 1
+     - ``u_pad_dl_iq_data_0``
+     - ``sg13g2_IOPadOut16mA``
+     - ``dl_iq_data[0]``
+     - output
+     - 16 mA
+     - IOVDD/IOVSS
+
 .. list-table:: Supplies
    :header-rows: 1
 
@@ -79,6 +824,10 @@ The PHY team supplies figures only, so the project writes the PHY's views in
   folder) with the LEF's pins and fill shapes on Activ, GatPoly and Metal1 to
   Metal5 at 31 to 46% over the outline.
 
+The LEF and Liberty files are committed. ``make phy-views`` writes them again
+into ``build/views``, touching only files whose content changes, and
+``make signoff`` checks that the committed files equal that copy.
+
 The layout view only stands in for the PHY in the chip's density windows.
 Without it each 800 um window over the PHY holds a 360 x 640 um hole, and no
 fill around it can bring Activ or metal to the kit's 25% minimum. It draws no
@@ -128,27 +877,46 @@ The kit's own Activ filler is not used, because it takes over half an hour
 on this die, and its metal squares alone left Metal2 to Metal4 under 25% in
 the windows beside the PHY. The results are in
 ``build/flow/results/ihp-sg13g2/amaryllis/eco/`` (the run before the ECO is
-in ``base/``), and ``make views`` copies them to ``build/handoff``.
+in ``base/``), with the database in ``6_final.odb``. ``make views`` runs the
+flow first if the final database, netlist or GDS is missing, and then writes
+the hand-off set into ``build/handoff``.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
-   * - layout, sealed and filled
-     - ``6_final.gds``
+   * - layout, sealed and filled (the flow's ``6_final.gds``)
+     - ``amaryllis_chip.gds``
+   * - abstract
+     - ``amaryllis_chip.lef``
+   * - timing models, slow and fast corners
+     - ``amaryllis_chip_slow_1p08V_125C.lib``,
+       ``amaryllis_chip_fast_1p32V_m40C.lib``
    * - gate-level netlist
-     - ``6_final.v``
-   * - parasitics of the routed design
-     - ``6_final.spef``
-   * - database
-     - ``6_final.odb``
+     - ``amaryllis_chip.v``
+   * - parasitics, slow, typical and fast corners
+     - ``amaryllis_chip_slow_1p08V_125C.spef``,
+       ``amaryllis_chip_typ_1p20V_25C.spef``,
+       ``amaryllis_chip_fast_1p32V_m40C.spef``
    * - constraints, one file per mode
-     - ``constraints/amaryllis_func.sdc``, ``amaryllis_shift.sdc``,
+     - ``amaryllis_func.sdc``, ``amaryllis_shift.sdc``,
        ``amaryllis_capture.sdc``
+   * - PHY views
+     - ``serdes_phy.lef``, ``serdes_phy_*.lib`` (three corners),
+       ``sg13g2_IOPadAnalog.lib``, ``serdes_phy_model.sv``,
+       ``serdes_phy.gds``
+   * - pad list (see `Package and pads`_)
+     - ``amaryllis_chip_pads.csv``
 
-``make views`` also writes a LEF abstract and Liberty at the slow and fast
-corners (``scripts/handoff_views.tcl``), the PHY's views and the pad list.
+The flow extracts one SPEF, with the kit's reference rules, which are nominal.
+``scripts/handoff_views.tcl`` therefore extracts each corner in a session of
+its own with the same rules and scales resistance and capacitance by 1.11 at
+the slow corner and by 0.89 at the fast one, the spread that sign-off takes for
+its max and min RC. The kit's open min, nominal and max rule sets are not used,
+because their nominal gives 2.6 times the reference capacitance on this chip
+(778 pF against 296 pF over all nets). Each timing model is written from its
+own corner's SPEF with the ``func`` constraints.
 
 Figures that rest on the SRAM or PHY models are marked as estimates in the
 run records.

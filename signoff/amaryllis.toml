@@ -9,6 +9,7 @@ patience = 3
 [vars]
 variant = "eco"
 work = "build/flow"
+views = "build/views"
 
 [files]
 synth = "$work/results/ihp-sg13g2/amaryllis/base/1_2_yosys.v"
@@ -49,6 +50,20 @@ name = "serdes_phy"
 lef = "views/serdes_phy.lef"
 lib = { slow = "views/serdes_phy_slow_1p08V_125C.lib", typical = "views/serdes_phy_typ_1p20V_25C.lib", fast = "views/serdes_phy_fast_1p32V_m40C.lib" }
 model = ["tb/phy_bench_pkg.sv", "views/serdes_phy_model.sv"]
+
+# The committed PHY views equal a fresh run of views/serdes_phy_views.py (make phy-views)
+
+[[rebuilt]]
+committed = "views/serdes_phy*.lef"
+built = "$views/serdes_phy*.lef"
+
+[[rebuilt]]
+committed = "views/serdes_phy*.lib"
+built = "$views/serdes_phy*.lib"
+
+[[rebuilt]]
+committed = "views/sg13g2_IOPadAnalog.lib"
+built = "$views/sg13g2_IOPadAnalog.lib"
 
 # Layout decks
 # The die holds over 10,000 cells, so the extra rules are left out as at a release.

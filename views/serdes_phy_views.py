@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Writes the SerDes PHY abstract (LEF), its Liberty at three corners and the analog pad's Liberty."""
 
+import argparse
 from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
@@ -373,10 +374,15 @@ def write_analog_pad(path):
 
 
 def main():
-    write_analog_pad(HERE / "sg13g2_IOPadAnalog.lib")
-    write_lef(HERE / "serdes_phy.lef")
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("folder", nargs="?", type=Path, default=HERE, help="output folder (default: views/)")
+    folder = parser.parse_args().folder
+    folder.mkdir(parents=True, exist_ok=True)
+
+    write_analog_pad(folder / "sg13g2_IOPadAnalog.lib")
+    write_lef(folder / "serdes_phy.lef")
     for corner, figures in CORNERS.items():
-        write_liberty(HERE / f"serdes_phy_{corner}.lib", corner, figures)
+        write_liberty(folder / f"serdes_phy_{corner}.lib", corner, figures)
 
 
 if __name__ == "__main__":
