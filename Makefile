@@ -12,7 +12,8 @@ SIGNOFF_THREADS ?= 8
 include flow/flow.mk
 
 .PHONY: ci model cases bench xcheck check-function check-early check-floorplan \
-        place route signoff own-checks scan-shift clock-tree phy-slack phy-isolation views phy-views clean
+        place route signoff own-checks scan-shift clock-tree phy-slack phy-isolation views phy-views \
+        equiv-survivors clean
 
 # The test command of the README: every check that a landing must pass
 ci: model xcheck check-function place check-early check-floorplan
@@ -57,8 +58,16 @@ signoff: flow-final phy-views
 	$(MAKE) own-checks
 
 # Targets that the sign-off command does not measure
-own-checks: xcheck scan-shift clock-tree phy-slack phy-isolation
+own-checks: xcheck scan-shift clock-tree phy-slack phy-isolation equiv-survivors
 	$(PYTHON_EXE) scripts/check_floorplan.py --odb $(FINAL_RESULTS)/6_final.odb
+
+# Mutant survivors with no effect at the pins, proved equal to the RTL; the second
+# mutation of each case matters and must be found different
+equiv-survivors:
+	python3 tests/equiv/run_equiv.py downlink_load
+	python3 tests/equiv/run_equiv.py downlink_load --mutation phase --expect different
+	python3 tests/equiv/run_equiv.py request_sync
+	python3 tests/equiv/run_equiv.py request_sync --mutation one_flop --expect different
 
 scan-shift:
 	bash scripts/scan_shift.sh $(FINAL_RESULTS)/6_final.odb

@@ -91,7 +91,9 @@
       "+test=ulphase",
       "+test=cw",
       "+test=cm",
-      "+test=resets"
+      "+test=resets",
+      "+test=ulfull",
+      "+test=testmode"
     ]
   },
   "spec": "doc/specification.rst",

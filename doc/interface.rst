@@ -452,6 +452,24 @@ after its first hyperframe start. Data is 0 whenever valid is 0.
 ``dl_iq_clk`` starts after the chip reset and keeps running through a
 ``SOFT_RESET[1]``, in which valid, frame and data fall where it next falls.
 
+Hyperframe sync is lost only at the second K28.5 in a row that is missing
+from its place. When the received stream stops making sense while sync is
+held, for example because the far end has switched its line rate, the chip
+goes on decoding what it receives until then, and the FPGA sees every slot as
+before, with
+``dl_iq_valid`` and ``dl_iq_frame`` in their usual places. The data of words
+decoded from codes received after the change is not defined, and nothing at
+the bus marks them. The host sees the code errors among them in
+``CODE_ERRORS`` and ``IRQ_STATUS[13]``. Let hyperframe N be the last one whose
+K28.5 was received. The last frame strobe is then that of X=255 in hyperframe
+N+1, 16,361 cycles after cycle 0 of N (cycle 0 as under the hyperframe loop
+in :doc:`specification`), and ``dl_iq_valid`` stays low from there until sync
+returns. At 1228.8 Mbit/s sync falls before W=15 of that last basic frame is
+loaded, so its W=15 slot already has ``dl_iq_valid`` low. At 614.4 Mbit/s the
+frame has all 15 words. A
+code that happens to decode as a K28.5 in the expected place keeps sync for
+one more hyperframe.
+
 The phase of ``dl_iq_clk`` is set at each hyperframe start. When it has to
 move, ``dl_iq_clk`` stays high for one extra ``clk_core`` cycle, so no pulse
 is ever shorter than 8.1 ns.
@@ -471,11 +489,31 @@ frame, because the 32-entry FIFO holds a word for up to 36 cycles before its
 slot. A stream starts only when three words are in the FIFO. A frame that is
 not 15 words long, a FIFO overflow or a word missing when its slot comes sets
 ``IRQ_STATUS[12]``. The FIFO then drops words up to the next mark and the
-slots without a word carry 0. A mark that reaches the head of the FIFO while
-no frame is running and with 8 or more words behind it is dropped with its
-frame too, so that after an error the stream restarts on a mark that arrives
-with the FIFO nearly empty. Otherwise that mark could wait a whole basic frame
-for its slot and the FIFO would overflow meanwhile.
+slots without a word carry 0. A frame that runs on past 15 words sets the bit
+at its sixteenth word, and the words after it are dropped without setting it
+again. The first W=1 slot that then finds no frame sets it once more. A mark
+that reaches the head of the FIFO while no frame is running and with 8 or more
+words behind it is dropped with its frame too, so that after an error the
+stream restarts on a mark that arrives with the FIFO nearly empty. Otherwise
+that mark could wait a whole basic frame for its slot and the FIFO would
+overflow meanwhile.
+
+The FIFO holds 32 words. A word counts as held from the rising ``ul_iq_clk``
+edge that samples it until the transmit framer takes it, four cycles before
+the ``tx_clk`` edge at which the PHY takes the word's first code, or until the
+FIFO drops it. The write side learns of each take through a two-flop
+synchroniser, so a frame word overflows when 32 words are held at the rising
+``ul_iq_clk`` edge before the one that samples it. The overflowing word is not
+stored and neither is the rest of its frame, and ``IRQ_STATUS[12]`` is set.
+The transmit frame that carries that frame has its earlier words and 0 from
+the lost word on. In silicon a take that falls within the synchroniser's setup
+time before that edge may be counted one ``ul_iq_clk`` period later.
+
+For example, in a transmit basic frame whose first code reaches the PHY at
+cycle F, the word of slot W is taken in cycle F + 2W - 4, so W=1 leaves at
+F - 2 and W=15 at F + 26. An FPGA that leaves out the idle slot of a frame
+sends 16 words while the link takes 15, so each such frame adds one held word,
+and a word that finds 31 held is the last one stored before an overflow.
 
 RMII
 ----
@@ -917,15 +955,15 @@ are enabled.
        aborts, frames dropped for lack of room
    * - ``ETH_RMII_RX`` (0x0030)
      - [15:0], [23:16], [31:24]
-     - frames accepted from RMII, FCS errors, runt or oversize
+     - frames from RMII stored in a queue, FCS errors, runt or oversize
    * - ``ETH_RMII_DROP`` (0x0031)
      - [15:0]
      - good RMII frames dropped because the queue or its descriptor ring
        was full
    * - ``ETH_LINK_RX`` (0x0032)
      - [15:0], [23:16], [31:24]
-     - frames accepted from the link, FCS errors, runt, oversize or code
-       error
+     - frames from the link stored in a queue, FCS errors, runt, oversize or
+       code error
    * - ``ETH_LINK_DROP`` (0x0033)
      - [15:0]
      - good link frames dropped because the queue or its ring was full
@@ -943,7 +981,14 @@ ceil(length / 4) words written since the previous commit and discards any
 more. It is refused, and every word written since the previous commit is
 discarded, when the length is below 2, when fewer words were written, or when
 8 frames already wait. Frames are sent in order while the HDLC channel is
-active. ``HDLC_TX_WINDOW`` shows the queue's SRAM.
+active. ``HDLC_TX_WINDOW`` shows the queue's SRAM, where the frames lie one
+after another. The first frame committed after ``rst_n`` or ``SOFT_RESET[1]``
+starts at word 0, and every later one at the word after the last word of the
+frame committed before it, wrapping after word 255. A refused commit, the
+words that a commit discards, and sending or dropping a frame do not move
+that position. For example, after a reset a frame of 5 bytes takes words 0
+and 1, and the next accepted frame starts at word 2 even if the host wrote
+three words for the first one and a refused commit came between them.
 
 The receive queue holds 256 words and up to 8 frames. A good frame is stored
 without its FCS, its bytes packed from [7:0] upwards, from the word after the
@@ -1005,9 +1050,22 @@ Where requests meet
        discarded.
    * - HDLC transmit queue empty
      - The channel sends flags.
-   * - HDLC channel falls while a frame is being sent
-     - The frame is dropped from the queue and the line returns to flags, so
-       the far end sees an FCS error.
+   * - HDLC channel falls while a frame is being sent, or ``SOFT_RESET[0]``,
+       ``SOFT_RESET[1]`` or ``rst_n`` cuts the frame
+     - The frame is lost from the queue, and neither an abort nor a closing
+       flag is sent. The far end receives the frame's leading bits up to a
+       control-word boundary, and after them the next HDLC control words come
+       from ``CW_TX_TABLE`` until the channel is active again. With flags in
+       the table the far end sees the cut frame end with an FCS error (bad
+       FCS, short or not whole bytes), or sees only idle if fewer than 8 of
+       its bits arrived, and never sees it as good or aborted. When the
+       channel falls, and in ``SOFT_RESET[0]``, the link runs on, so these
+       flags follow in the next HDLC control word. ``SOFT_RESET[1]`` and
+       ``rst_n`` also stop the
+       transmitter, so they follow when the link is up again, and a far end
+       that restarts its receiver on the link loss sees nothing more of the
+       frame. ``SOFT_RESET[2]`` and ``SOFT_RESET[3]`` leave the HDLC stream
+       alone.
    * - HDLC frame received with no room (SRAM or 8 frames)
      - The frame is dropped, ``HDLC_COUNTERS[31:24]`` counts it and
        ``IRQ_STATUS[10]`` is set. Stored frames are kept.
@@ -1023,8 +1081,9 @@ Where requests meet
        access to these SRAMs.
    * - Ethernet frame finds its queue's SRAM or descriptor ring full
      - The frame is dropped whole, counted in ``ETH_RMII_DROP`` or
-       ``ETH_LINK_DROP`` and ``IRQ_STATUS[11]`` is set. The queue keeps its
-       turn, so the frames that pass keep their order.
+       ``ETH_LINK_DROP`` and ``IRQ_STATUS[11]`` is set. It counts in no field
+       of ``ETH_RMII_RX`` or ``ETH_LINK_RX``. The queue keeps its turn, so
+       the frames that pass keep their order.
    * - Ethernet frame with a bad FCS, runt, oversize or code error
      - The frame is dropped and counted in ``ETH_RMII_RX`` or
        ``ETH_LINK_RX``. The queue keeps its turn.
@@ -1053,3 +1112,28 @@ Where requests meet
      - Both sides are reset together, turn bits included.
    * - ``CTRL.RATE`` written with ``RATE_AUTO`` at 0, or ``cdr_lock`` rising
      - The elastic buffer restarts, sync is lost and startup returns to B.
+
+Test mode
+---------
+
+With ``test_mode`` high every clock domain runs on ``clk_core`` at 25 MHz and
+every domain reset follows ``rst_n`` directly, so the tester controls both.
+The scan chains are stitched by the flow, and with ``scan_en`` low the logic
+works as in operation, with the differences below. Cycle latencies are not
+specified in test mode.
+
+- ``ul_iq_*``, ``rmii_crs_dv``, ``rmii_rxd``, ``spi_cs_n``, ``spi_mosi`` and
+  the PHY's ``rx_data`` are sampled on rising ``clk_core``, and the pins
+  ``ul_iq_clk``, ``rmii_ref_clk``, ``spi_sclk`` and the PHY's ``rx_clk`` are
+  not used.
+- ``dl_iq_data`` carries the scan outputs.
+- ``SOFT_RESET`` and ``cdr_lock`` reset no domain.
+- The SPI logic starts when ``rst_n`` rises, and ``spi_cs_n`` does not end a
+  transfer, so each reset allows one transfer. The first rising ``clk_core``
+  edge after ``rst_n`` rises takes the first bit of the command, and the
+  transfer then runs at one bit per cycle until the next reset, with the
+  usual command, address and data. ``spi_cs_n`` must be held high.
+
+For example, a write transfer from ``CTRL`` (0x0002) sets ``LINK_EN`` and then
+writes the registers after it in order, so their values follow in the same
+transfer.

@@ -394,6 +394,14 @@ D16.2 as byte 1 at 1228.8 Mbit/s). The encoder starts with negative running
 disparity after reset, and its output register sits beside the PHY with no
 logic after it.
 
+Uplink IQ words are captured on ``ul_iq_clk``, checked for 15 words per
+frame and written into a FIFO of 32 words with Gray pointers, and the framer
+takes each one just before its slot. The write side sees the read pointer
+through a two-flop synchroniser, so it counts a word as held until that
+synchroniser has passed its take, and it stores no word while 32 are held.
+:doc:`interface` gives the overflow level as seen at the pins and what the
+chip then shows.
+
 Control words and startup
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1046,7 +1054,9 @@ controls both. No chain ends on a synchroniser's first stage. The tester
 holds ``rst_n`` released and the other clock pins low, changes its inputs
 between 10 ns and 20 ns after each ``clk_core`` edge and strobes the outputs
 3 ns before the next one. The capture mode is timed on its own, as described
-under `Levels and names`_.
+under `Levels and names`_. With ``scan_en`` low the logic runs as in
+operation on ``clk_core``, which the chip testbench uses to exercise the test
+clock muxes (:doc:`interface`, test mode).
 
 Verification
 ------------
@@ -1088,5 +1098,7 @@ time and the `Elastic buffer delay`_.
 Other runs measure both latencies at 614.4 Mbit/s and at a straddled comma,
 repeat link-ups at different start phases, move ``rx_clk`` off frequency,
 change the rate and drop ``cdr_lock`` in mid-traffic, and sweep the uplink
-frame phase over all 32 cycles. The design review table (:doc:`design_review`)
-names the run that covers each finding.
+frame phase over all 32 cycles. One fills the uplink FIFO to its last word and
+then one word past it, and one runs the link in test mode on ``clk_core``.
+The design review table (:doc:`design_review`) names the run that covers each
+finding.

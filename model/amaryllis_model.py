@@ -125,6 +125,77 @@ def downlink_slots(frame, x):
     return slots
 
 
+# downlink after the received stream stops making sense
+
+CYCLES_PER_BASIC_FRAME = 32
+SYNC_MISSES = 2
+DOWNLINK_STROBE_LATENCY = 9
+
+
+def sync_places(commas, state="sync"):
+    """Framer state after each expected K28.5 place, True where one was found there.
+
+    Without sync a K28.5 starts the count and the next one in its place gives
+    sync. With sync the second missing K28.5 in a row loses it.
+    """
+    states = []
+    misses = 0
+    for found in commas:
+        if state == "hunt":
+            state = "acquire" if found else "hunt"
+        elif state == "acquire":
+            state = "sync" if found else "hunt"
+        else:
+            misses = 0 if found else misses + 1
+            if misses == SYNC_MISSES:
+                state = "hunt"
+                misses = 0
+        states.append(state)
+    return states
+
+
+def downlink_end(commas, wide):
+    """Last downlink frame strobe once sync is lost, and the valid words of its frame.
+
+    commas starts with the place of the last K28.5 that was received while in
+    sync, and the strobe is counted in cycles from cycle 0 of that hyperframe.
+    Every slot of a hyperframe in sync reaches the FPGA, whatever was decoded.
+    At 1228.8 Mbit/s sync falls before W=15 of the last basic frame is loaded.
+    """
+    lost = sync_places(commas).index("hunt")
+    strobe = (lost * cpri_frame.BASIC_FRAMES_PER_HYPERFRAME - 1) * CYCLES_PER_BASIC_FRAME + DOWNLINK_STROBE_LATENCY
+    return strobe, 14 if wide else 15
+
+
+# uplink IQ FIFO
+
+UPLINK_FIFO_WORDS = 32
+UPLINK_TAKE_LEAD = 4
+
+
+def uplink_take_cycle(frame_start, slot):
+    """Cycle in which the word of IQ slot W (1 to 15) leaves the FIFO, for a
+    transmit basic frame whose first code reaches the PHY in cycle frame_start."""
+    return frame_start + 2 * slot - UPLINK_TAKE_LEAD
+
+
+def uplink_overflow(word_times, take_times, ul_period):
+    """Index of the first frame word that overflows the FIFO, or None.
+
+    word_times are the rising ul_iq_clk edges that sample the frame words, in
+    order, and take_times the times at which stored words leave. A word
+    overflows when 32 words are held at the ul_iq_clk edge one period before
+    its own: those sampled up to that edge, less those taken before it.
+    """
+    for index, time in enumerate(word_times):
+        edge = time - ul_period
+        held = sum(1 for earlier in word_times[:index] if earlier <= edge)
+        held -= sum(1 for take in take_times if take < edge)
+        if held >= UPLINK_FIFO_WORDS:
+            return index
+    return None
+
+
 # startup negotiation
 
 STATES = "ABCDEFG"

@@ -132,6 +132,34 @@ class LinkReceiver:
             self.push(bit)
 
 
+class ReceiveCounters:
+    """One direction's receive counter (ETH_RMII_RX or ETH_LINK_RX) and its drop counter.
+
+    The first field counts frames stored in a queue. A good frame without room
+    counts only as dropped, and a bad one in the field of its fault.
+    """
+
+    def __init__(self):
+        self.stored = 0
+        self.fcs_errors = 0
+        self.length_or_code = 0
+        self.dropped = 0
+
+    def frame_end(self, status, room=True):
+        """status is frame_status()'s, or "code" for a code error on the link."""
+        if status == "good" and room:
+            self.stored = min(self.stored + 1, 0xFFFF)
+        elif status == "good":
+            self.dropped = min(self.dropped + 1, 0xFFFF)
+        elif status == "fcs":
+            self.fcs_errors = min(self.fcs_errors + 1, 0xFF)
+        else:
+            self.length_or_code = min(self.length_or_code + 1, 0xFF)
+
+    def register(self):
+        return self.length_or_code << 24 | self.fcs_errors << 16 | self.stored
+
+
 PREAMBLE = bytes([0x55] * 7 + [0xD5])
 INTERFRAME_GAP_DIBITS = 48
 

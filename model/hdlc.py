@@ -141,3 +141,66 @@ class Receiver:
             self.fcs_errors += 1
             return
         self.frames.append(data[:-2])
+
+
+# transmit queue
+
+QUEUE_WORDS = 256
+QUEUE_FRAMES = 8
+
+
+class TransmitQueue:
+    """Frame positions in the transmit queue's SRAM, as HDLC_TX_WINDOW shows them.
+
+    After a reset the first frame starts at word 0 and each later one at the
+    word after the last word of the frame committed before it. A refused
+    commit, and the words past ceil(length / 4), leave that position alone.
+    """
+
+    def __init__(self):
+        self.next_start = 0
+        self.written = 0
+        self.waiting = []
+
+    def used(self):
+        return sum((length + 3) // 4 for _, length in self.waiting)
+
+    def write(self):
+        if self.used() + self.written < QUEUE_WORDS:
+            self.written += 1
+
+    def commit(self, length):
+        """Start word of the committed frame, or None when the commit is refused."""
+        words = (length + 3) // 4
+        written = self.written
+        self.written = 0
+        if length < MINIMUM_DATA_BYTES or words > written or len(self.waiting) == QUEUE_FRAMES:
+            return None
+        start = self.next_start
+        self.waiting.append((start, length))
+        self.next_start = (start + words) % QUEUE_WORDS
+        return start
+
+    def send(self):
+        """Take the head frame, sent whole or dropped when the channel falls."""
+        return self.waiting.pop(0)
+
+
+# a frame cut by a reset or by the channel falling
+
+TABLE_FLAGS = 0x7E7E
+
+
+def cut_frame_bits(data, words_sent, wide, lead=0):
+    """HDLC bits that reach the far end when a frame is cut after words_sent control words.
+
+    The transmitter sends idle flags and then the frame, of which the far end
+    gets whole control words only. The words after the cut come from the
+    control-word table, here flags. lead bits of the first idle flag fall
+    before the first word, to move the frame against the word boundaries.
+    """
+    width = 16 if wide else 8
+    stream = FLAG_BITS * 2 + stuff(byte_bits(append_fcs(data))) + FLAG_BITS
+    stream = stream[lead:]
+    table = [TABLE_FLAGS >> index & 1 for index in range(width)]
+    return stream[:words_sent * width] + table * 4

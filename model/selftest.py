@@ -4,7 +4,8 @@ import sys
 
 from . import cpri_frame, ethernet, hdlc
 from .amaryllis_model import (ControlSettings, LinkReceiver, LinkTransmitter, StartupStep,
-                              ethernet_source, hdlc_source, spi_read, spi_write, startup_step)
+                              ethernet_source, hdlc_source, spi_read, spi_write, startup_step,
+                              uplink_overflow, uplink_take_cycle, sync_places, downlink_end)
 from .line_code import Decoder, Encoder, code_to_bits, decode, encode
 
 results = {"passed": 0, "failed": 0}
@@ -149,6 +150,64 @@ for _ in range(6):
     states.append(step.state)
 check("startup states", states, ["C", "C", "D", "E", "F", "F"])
 check("agreed values", (step.version, step.hdlc_rate, step.pointer), (1, 1, 32))
+
+# uplink FIFO level: a word every ul_iq_clk period of two cycles, 0.4 cycle
+# after a clk_core edge
+words = [0.4 + 2 * n for n in range(40)]
+check("uplink FIFO with nothing taken", uplink_overflow(words, [], 2), 32)
+check("uplink FIFO with one word taken", uplink_overflow(words, [10], 2), 33)
+check("uplink take after the edge before word 32", uplink_overflow(words, [63], 2), 32)
+check("uplink take before the edge before word 32", uplink_overflow(words, [62], 2), 33)
+check("uplink takes of W=1 and W=15", (uplink_take_cycle(100, 1), uplink_take_cycle(100, 15)), (98, 126))
+
+# downlink after the far end switches rate: sync falls at the second missing
+# K28.5, or later when noise decodes as a K28.5 in its place
+check("sync places", sync_places([True, False, True, False, False, True, True]),
+      ["sync", "sync", "sync", "sync", "hunt", "acquire", "sync"])
+check("downlink end at 1228.8", downlink_end([True, False, False], True), (16361, 14))
+check("downlink end at 614.4", downlink_end([True, False, False], False), (16361, 15))
+check("downlink end after a noise K28.5", downlink_end([True, False, True, False, False], True), (32745, 14))
+
+# HDLC transmit window: 5 bytes in three words, a refused commit, 6 bytes
+queue = hdlc.TransmitQueue()
+starts = []
+for words, length in ((3, 5), (1, 1), (2, 6)):
+    for _ in range(words):
+        queue.write()
+    starts.append(queue.commit(length))
+check("HDLC transmit starts", starts, [0, None, 2])
+queue.send()
+starts = []
+for length in (250, 250, 250, 200, 5, 60, 2):
+    for _ in range((length + 3) // 4):
+        queue.write()
+    starts.append(queue.commit(length))
+    if len(queue.waiting) > 2:
+        queue.send()
+check("HDLC transmit starts after sends, wrapping after word 255", starts, [4, 67, 130, 193, 243, 245, 4])
+
+# HDLC frame cut at every control-word boundary before its FCS ends, at both
+# rates and any phase: never good, never an abort, and an FCS error once two
+# bytes of line bits arrived (fewer than 8 bits after zero deletion are idle)
+outcomes = set()
+for wide in (True, False):
+    width = 16 if wide else 8
+    for data in (b"\xff\x7e\x00\x01\xfe\xff\xff\x3f", bytes(range(8))):
+        frame_end = 16 + len(hdlc.stuff(hdlc.byte_bits(hdlc.append_fcs(data))))
+        for lead in range(8):
+            for words in range((frame_end - lead + width - 1) // width):
+                receiver = hdlc.Receiver()
+                receiver.push_bits(hdlc.cut_frame_bits(data, words, wide, lead))
+                received = words * width + lead - 16
+                outcomes.add((receiver.frames == [], receiver.aborts,
+                              receiver.fcs_errors == 1 or (received < 16 and receiver.fcs_errors == 0)))
+check("HDLC cut frames", outcomes, {(True, 0, True)})
+
+# Ethernet: a good frame with no room counts only as dropped
+counters = ethernet.ReceiveCounters()
+for status, room in (("good", True), ("fcs", True), ("runt", True), ("code", True), ("good", False), ("fcs", False)):
+    counters.frame_end(status, room)
+check("ETH_LINK_RX and the drop count", (counters.register(), counters.dropped), (0x02020001, 1))
 
 print(f"{results['passed']} passed, {results['failed']} failed")
 sys.exit(1 if results["failed"] else 0)

@@ -347,7 +347,9 @@ module amaryllis_tb;
   `include "amaryllis_tb_scoreboards.svh"
 
   // Runs
+  `include "amaryllis_tb_spec_runs.svh"
   `include "amaryllis_tb_runs.svh"
+  `include "amaryllis_tb_mutant_runs.svh"
 
   initial begin
     #1;
@@ -355,9 +357,9 @@ module amaryllis_tb;
     $display("run %s, clk_core period %0.3f ns", test_name, period_ns);
     u_dl.period_ns = period_ns;
     case (test_name)
-      "ulphase": watchdog_cycles = 60000;
+      "ulphase", "ulfull", "testmode": watchdog_cycles = 60000;
       "comma", "rate614", "workload": watchdog_cycles = 200000;
-      "cm": watchdog_cycles = 400000;
+      "cm", "resets": watchdog_cycles = 400000;
       default: watchdog_cycles = 320000;
     endcase
     case (test_name)
@@ -370,6 +372,8 @@ module amaryllis_tb;
       "cw": run_cw();
       "cm": run_cm();
       "resets": run_resets();
+      "ulfull": run_ulfull();
+      "testmode": run_testmode();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();

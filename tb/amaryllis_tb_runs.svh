@@ -510,19 +510,21 @@
 
     // The far end changes to 614.4 Mbit/s: the chip finds the rate again.
     // Until it misses two commas it holds sync and sends the words it
-    // decodes from the noise, which are not judged.
-    dl_noise_expected = 1'b1;
-    u_rec.stop();
-    rec_timing(1'b0);
-    u_rec.start(1'b0, 2, 60, 100);
-    wait_no_sync(3 * HYPERFRAME, "after the rate change");
-    wait_cycles(64);
-    dl_noise_expected = 1'b0;
+    // decodes from the noise, whose slots and end are judged.
+    rate_switch_words(1'b0, 2, 60);
     wait_sync(7 * HYPERFRAME, "after the rate change");
     expect_phy_pins(STATE_C, 1'b0, "after the rate change");
     steady_start();
     wait_cycles(HYPERFRAME + 1000);
     steady_check("after the rate change", 1'b0);
+
+    // And back to 1228.8 Mbit/s, so the chip decodes noise at 614.4 Mbit/s
+    rate_switch_words(1'b1, 5, 90);
+    wait_sync(7 * HYPERFRAME, "after the switch back");
+    expect_phy_pins(STATE_C, 1'b1, "after the switch back");
+    steady_start();
+    wait_cycles(HYPERFRAME + 1000);
+    steady_check("after the switch back", 1'b1);
   endtask
 
   // Uplink frame phase against the transmit frame, all 32 cycles
@@ -830,8 +832,7 @@
         wait_cycles(500);
     end
     wait_cycles(300);
-    reg_expect(REG_ETH_LINK_DROP, '1, 1, "ETH_LINK_DROP with queue 2 full");
-    reg_expect(REG_ETH_LINK_RX, 32'hFFFF, 5, "ETH_LINK_RX frames accepted with queue 2 full");
+    expect_link_drop_counts(5, 1, "with queue 2 full");
     reg_expect(REG_ETH_RMII_DROP, '1, 0, "ETH_RMII_DROP with the link side full");
     reg_expect(REG_IRQ_STATUS, 32'h0800, 32'h0800, "IRQ_STATUS link frame dropped for lack of room");
     rmii_clock_on = 1'b1;
@@ -1073,7 +1074,9 @@
     check_release(arrived, access_ns, 32 * period_ns + 4 * 16.276 + 16.276, "uplink soft reset");
     u_ul.sending = 1'b1;
 
-    // rx_clk domain: sync drops at once, then returns with the same latencies
+    // rx_clk domain: sync drops at once, then returns with the same latencies.
+    // The reset cuts an HDLC frame, which the far end must see end badly.
+    hdlc_cut_start(60, "SOFT_RESET[0]");
     reg_write(REG_IRQ_STATUS, '1);
     reg_write(REG_SOFT_RESET, 32'h1);
     wait_cycles(40);
@@ -1083,6 +1086,7 @@
     u_rec.clear_receive_counts();
     wait_latencies(2, 4 * HYPERFRAME, "after the rx_clk soft reset", 1);
     expect_latencies(1'b1, "after the rx_clk soft reset");
+    hdlc_cut_end("SOFT_RESET[0]");
 
     // clk_core link datapath: back to standby, host registers kept. The
     // write starts twice, half a dl_iq_clk period apart, so that the reset
@@ -1114,4 +1118,9 @@
       wait_latencies(2, 4 * HYPERFRAME, "after the clk_core soft reset", 1);
       expect_latencies(1'b1, "after the clk_core soft reset");
     end
+
+    // An HDLC frame cut by each reset of the link datapath. The two frames
+    // queued after rst_n are checked in the window only.
+    hdlc_cut_by_core_reset(1'b0, 80);
+    hdlc_cut_by_core_reset(1'b1, 100);
   endtask

@@ -113,6 +113,51 @@ package cm_bench_pkg;
     received_frame frames[$];
     int flags_seen = 0;
 
+    // A frame that a reset is about to cut. The next frame to end must hold
+    // only a leading part of its data and FCS bits and end on a flag, with no
+    // abort. It is judged here and kept out of frames.
+    bit cut_expected = 1'b0;
+    bit cut_reference[$];
+    received_frame cut_frames[$];
+    int cut_errors = 0;
+    string cut_first_error = "";
+
+    function void expect_cut(byte unsigned data[$]);
+      logic [15:0] fcs = crc16_x25(data);
+      cut_reference.delete();
+      foreach (data[i])
+        for (int b = 0; b < 8; b++)
+          cut_reference.push_back(data[i][b]);
+      for (int b = 0; b < 16; b++)
+        cut_reference.push_back(fcs[b]);
+      cut_expected = 1'b1;
+    endfunction
+
+    function void cut_error(string text);
+      cut_errors++;
+      if (cut_first_error == "")
+        cut_first_error = text;
+    endfunction
+
+    function void judge_cut(received_frame frame);
+      cut_expected = 1'b0;
+      cut_frames.push_back(frame);
+      if (frame.status == FRAME_ABORT) begin
+        cut_error("the cut frame ended with an abort");
+        return;
+      end
+      if (frame.status == FRAME_GOOD || data_bits.size() >= cut_reference.size()) begin
+        cut_error($sformatf("the cut frame ended with %0d of %0d bits and status %s", data_bits.size(),
+                            cut_reference.size(), frame.status.name()));
+        return;
+      end
+      foreach (data_bits[i])
+        if (data_bits[i] != cut_reference[i]) begin
+          cut_error($sformatf("bit %0d of the cut frame differs from the frame's own", i));
+          return;
+        end
+    endfunction
+
     function void finish_frame();
       received_frame frame = new();
       int count = data_bits.size();
@@ -132,7 +177,10 @@ package cm_bench_pkg;
         frame.status = (crc16_x25(body) == fcs) ? FRAME_GOOD : FRAME_BAD_FCS;
         frame.data = body;
       end
-      frames.push_back(frame);
+      if (cut_expected)
+        judge_cut(frame);
+      else
+        frames.push_back(frame);
     endfunction
 
     function void put_bit(bit b);
@@ -141,7 +189,10 @@ package cm_bench_pkg;
         if (ones == 7 && in_frame) begin
           received_frame frame = new();
           frame.status = FRAME_ABORT;
-          frames.push_back(frame);
+          if (cut_expected)
+            judge_cut(frame);
+          else
+            frames.push_back(frame);
           in_frame = 1'b0;
         end
         if (in_frame)

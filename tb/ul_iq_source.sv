@@ -18,6 +18,7 @@ module ul_iq_source (
   int slot = 0;
   int frame_number = 0;
   int words_in_frame = 15;
+  int frame_slots = 16;
   int idle_slots_to_insert = 0;
   int next_frame_length = 15;
   bit next_frame_unmarked = 1'b0;
@@ -88,7 +89,7 @@ module ul_iq_source (
         data = '0;
       end
       slot++;
-      if (slot >= 16) begin
+      if (slot >= frame_slots) begin
         slot = 0;
         frame_number++;
       end
