@@ -12,7 +12,7 @@ SIGNOFF_THREADS ?= 8
 include flow/flow.mk
 
 .PHONY: ci model cases bench xcheck check-function check-early check-floorplan \
-        place route signoff own-checks scan-shift clock-tree phy-slack phy-isolation views phy-views \
+        place route signoff own-checks scan-shift capture-sim clock-tree phy-slack phy-isolation views phy-views \
         equiv-survivors clean
 
 # The test command of the README: every check that a landing must pass
@@ -58,7 +58,7 @@ signoff: flow-final phy-views
 	$(MAKE) own-checks
 
 # Targets that the sign-off command does not measure
-own-checks: xcheck scan-shift clock-tree phy-slack phy-isolation equiv-survivors
+own-checks: xcheck scan-shift capture-sim clock-tree phy-slack phy-isolation equiv-survivors
 	$(PYTHON_EXE) scripts/check_floorplan.py --odb $(FINAL_RESULTS)/6_final.odb
 
 # Mutant survivors with no effect at the pins, proved equal to the RTL; the second
@@ -71,6 +71,10 @@ equiv-survivors:
 
 scan-shift:
 	bash scripts/scan_shift.sh $(FINAL_RESULTS)/6_final.odb
+
+# Scan capture on the routed netlist with its extracted delays, slow and fast corners
+capture-sim:
+	bash scripts/capture_sim.sh $(FINAL_RESULTS)
 
 clock-tree:
 	ODB_FILE=$(FINAL_RESULTS)/6_final.odb SPEF_FILE=$(FINAL_RESULTS)/6_final.spef \
@@ -102,6 +106,10 @@ views: | $(FINAL_FILES) $(FLOW_WORK)/views/serdes_phy.gds
 	  $(FLOW_WORK)/views/serdes_phy.gds $(HANDOFF)/
 	ODB_FILE=$(FINAL_RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF) \
 	  openroad -no_init -exit -threads 2 scripts/handoff_views.tcl
+	SCAN_ODB=$(FINAL_RESULTS)/6_final.odb SCAN_NETLIST=$(HANDOFF)/scan_walk.v \
+	  SCAN_CHAIN_LIST=$(HANDOFF)/amaryllis_chip_scan_chains.txt \
+	  openroad -no_init -exit scripts/scan_chains.tcl > $(HANDOFF)/scan_chains.log
+	rm $(HANDOFF)/scan_walk.v
 	$(PYTHON_EXE) scripts/check_pad_list.py $(HANDOFF)/amaryllis_chip_pads.csv doc/integration.rst
 
 # Fresh copy of the PHY's generated views, rewritten only where their content changes

@@ -146,7 +146,10 @@ the check that now covers each finding.
        asynchronous exceptions, with its hold violations repaired.
      - sign-off timing in mode ``capture``
        (``constraints/amaryllis_capture.sdc``), hold +0.020 ns at the fast
-       corner
+       corner, and own script ``scripts/capture_sim.sh`` (``make
+       capture-sim``: one capture pulse on the routed netlist with its
+       extracted delays at both corners, every synchroniser source changing
+       at capture, compared with a run without delays)
 
 Two points were noted without a failing case. Simultaneous switching of the 19
 north outputs into 10 pF with one IOVSS pad on that side was not analysed,

@@ -53,7 +53,7 @@ proc load_corner { corner } {
     give_up "unknown corner $corner"
   }
   set database [expr { [info exists ::env(ODB_FILE)] ? $::env(ODB_FILE) : "$results/4_cts.odb" }]
-  set constraints constraints/amaryllis_func.sdc
+  set constraints [expr { [info exists ::env(TIMING_SDC)] ? $::env(TIMING_SDC) : "constraints/amaryllis_func.sdc" }]
   set inputs [concat [dict get $corners $corner libs] [list $database $constraints]]
   # "{corner}" in SPEF_FILE stands for the corner's name, for one extraction a corner
   set parasitics "placement estimate"
