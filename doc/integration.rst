@@ -786,16 +786,45 @@ unless the two agree.
      - as the PHY requires
      - the PHY's analog circuits only
 
+The power run of sign-off (run ``flow6``: test=workload, ``func`` mode,
+typical corner, 1.2 V and 3.3 V) gives 66.0 mW for the chip. The pads take
+34.1 mW of it, nearly all in switching the 10 pF board loads from IOVDD, and
+the core, the SRAMs and the PHY's digital pins take the other 31.9 mW from
+VDD. The table divides each rail's current evenly over its pads. These are
+averages over the workload at the typical corner, and the PHY's own share
+rests on its black-box Liberty, which gives it no power.
+
+.. list-table:: Supply currents, run flow6, typical corner
+   :header-rows: 1
+
+   * - rail
+     - power (mW)
+     - current (mA)
+     - pads
+     - per pad (mA)
+   * - VDD / VSS
+     - 31.9
+     - 26.6
+     - 4 + 4
+     - 6.6
+   * - IOVDD / IOVSS
+     - 34.1
+     - 10.3
+     - 4 + 4
+     - 2.6
+
+The static IR drop that sign-off finds from the core supply pads to the cells
+is 0.47% on VDD and 0.43% on VSS, against the specification's 3% per rail.
 The analog supplies touch nothing but the PHY, and no core cell lies within
 50 um of the macro. The board should give the PHY's supply its own filter,
 separate from VDD. The north side has one IOVSS pad for 19 outputs driving
 10 pF each, and simultaneous switching on that side has not been analysed,
 because the package's figures are not known.
 
-Board clocks and resets
------------------------
+Board
+-----
 
-``clk_core`` is 122.88 MHz from the board's clock PLL, which should lock to
+``clk_core`` is 122.88 MHz from the board's clock PLL, which must lock to
 ``tick_10ms`` (one pulse every 10 ms of the far end's time, two ``rx_clk``
 periods wide). Until the PLL locks, the chip runs with a free-running
 ``clk_core`` and its elastic buffer re-centres as the fill drifts, which costs
@@ -803,9 +832,55 @@ a resync each time and sets ``IRQ_STATUS[7]``.
 
 ``rst_n`` is asynchronous. The host must wait 200 ns after ``rst_n`` rises
 before its first SPI transfer. ``test_mode`` and ``scan_en`` must be tied low
-on the board.
+on the board for the functional mode, since nothing inside pulls them.
 
-The SPI bus must be point to point, because ``spi_miso`` is always driven.
+Every output was timed into 10 pF, and the board should keep each trace and
+input within that. The interfaces were signed off with these figures at the
+pins, which the board and its partners must meet (the full table is in
+:doc:`interface`):
+
+- downlink IQ: data, valid and frame valid 3.0 ns before and held 2.0 ns
+  after each rising edge of ``dl_iq_clk`` at the FPGA,
+- uplink IQ: the FPGA holds data, valid and frame from 3 ns before to 3 ns
+  after each rising edge of ``ul_iq_clk``,
+- RMII at 50 MHz: the Ethernet PHY's outputs change 0 to 12 ns after the
+  rising edge of ``rmii_ref_clk``, and the chip's outputs are valid 4 ns
+  before and held 2 ns after it,
+- SPI mode 0 at up to 20 MHz: the host changes ``spi_mosi`` within 10 ns
+  after the falling edge of ``spi_sclk`` and samples ``spi_miso`` with 10 ns
+  of setup. The bus must be point to point, because ``spi_miso`` is always
+  driven,
+- ``tick_10ms``, ``alarm`` and ``spi_irq_n`` are levels or pulses with no
+  timing relation to any partner.
+
+Scan test
+---------
+
+The chip has full scan with 16 chains, shifted at 25 MHz. Chain ``n`` starts
+at ``ul_iq_data[n]`` and ends at ``dl_iq_data[n]``. In run ``flow6`` the
+chains hold 370 or 371 flops, 5,929 in all, and ``make views`` writes their
+order from the routed database (``amaryllis_chip_scan_chains.txt``, one line
+per chain: index, length, then the flops from scan input to scan output). The
+tester follows this procedure:
+
+1. Hold ``test_mode`` high and ``rst_n`` high for the whole test, and hold
+   ``ul_iq_clk``, ``rmii_ref_clk`` and ``spi_sclk`` low. Every domain then
+   runs on ``clk_core`` through its test clock mux, and every domain reset
+   follows ``rst_n``.
+2. Shift with ``scan_en`` high for 371 cycles of ``clk_core`` at 25 MHz.
+   Inputs change 10 ns to 20 ns after each rising edge, and outputs are
+   strobed 3 ns before the next one.
+3. Capture with ``scan_en`` low for one ``clk_core`` pulse at the same
+   period, then shift out with ``scan_en`` high while the next pattern shifts
+   in.
+
+The PHY keeps running on its own ``rx_clk`` during the test, so the flops
+that take ``rx_data`` or the PHY's status pins capture unknown values and
+the pattern generator must mask them. Sign-off times the ``shift`` and
+``capture`` modes at both corners with ``constraints/amaryllis_shift.sdc`` and
+``amaryllis_capture.sdc``. ``make scan-shift`` shifts a pattern through every
+chain of the routed netlist, and ``make capture-sim`` gives one capture pulse
+with the routed delays.
 
 PHY views
 ---------
@@ -835,18 +910,71 @@ device, so sign-off treats the PHY as a black box, and its layout must be
 merged in before tape-out. The chip keeps 50 um clear
 around it on every layer except where its own nets land. No cell, fill or
 Metal1 to Metal5 route lies there, apart from a Metal3 lane to the west-edge
-signal pins and the TopMetal2 straps that reach its VDD and VSS. The PHY team
-must confirm these points:
+signal pins and the TopMetal2 straps that reach its VDD and VSS.
+``make phy-isolation`` (``scripts/check_phy_isolation.py``) checks this on
+the final GDS. On run ``flow6`` it found no instance in the keep-out, no
+shape there other than the 37 wire shapes to the PHY's own signal pins and
+the straps that join its VDD and VSS, and each of the eight analog nets
+running only from its PHY pin to its own pad, on Metal2 to Metal4.
+
+The PHY's timing at its core-side pins, from ``make phy-slack``
+(``scripts/phy_interface_slack.tcl``) on run ``flow6`` with the extracted
+parasitics and the ``func`` constraints, is given below as the worst slack of
+each pin group. Every figure rests on the black-box Liberty in ``views/``.
+
+.. list-table:: PHY interface slack (ns), run flow6, resting on the black-box views
+   :header-rows: 1
+
+   * - pin group
+     - reference
+     - slow setup
+     - slow hold
+     - fast setup
+     - fast hold
+   * - ``rx_data[9:0]``
+     - ``rx_clk``, valid 3.6 ns after its edge
+     - 0.856
+     - 3.566
+     - 6.612
+     - 0.109
+   * - ``tx_data[9:0]``
+     - ``tx_clk``, 3.2 ns setup, 0.2 ns hold
+     - 3.150
+     - 0.672
+     - 4.028
+     - 0.141
+   * - ``rate_sel``, ``tx_enable``, ``rx_enable``, ``loopback``
+     - ``tx_clk``, as ``tx_data``
+     - 3.030
+     - 0.671
+     - 3.977
+     - 0.141
+
+The status pins ``pll_lock``, ``cdr_lock`` and ``rx_los`` reach only
+synchronisers and have no slack. Their longest path to a first synchroniser
+stage is reported as 7.66 ns at the slow corner and 7.86 ns at the fast one,
+within the 8.0 ns bound of the constraints.
+
+The PHY team must confirm these points, which the views and every figure
+above rest on:
 
 - ``tx_data`` is sampled on each rising edge of ``tx_clk``, one code per edge
   at both line rates. At 614.4 Mbit/s the chip gives ``tx_clk`` one edge per
-  code, not a 122.88 MHz clock.
+  code in the transmit framer's phase, not a 122.88 MHz clock.
 - ``rx_data`` is valid 3.6 ns after ``rx_clk`` rises at the slow and typical
   corners. No hold figure was given, so the fast model uses 0 ns.
 - ``tx_data`` needs 3.2 ns of setup and 0.2 ns of hold at every corner.
 - ``rate_sel``, ``tx_enable``, ``rx_enable`` and ``loopback`` are
   quasi-static, and ``pll_lock``, ``cdr_lock`` and ``rx_los`` are
   asynchronous.
+- The figures that the views assume: an outline of 360 x 640 um, digital
+  pins on Metal2 to Metal4 at a 10 um pitch on the west edge, analog pins on
+  Metal3 at an 80 um pitch on the east edge, 5 fF on each digital input and
+  10 fF on ``tx_clk``, outputs that drive up to 0.3 pF, and input transitions
+  of up to 1.0 ns.
+- The digital supply pins VDD and VSS are stripes on TopMetal1 along the west
+  edge, which the chip's grid reaches from TopMetal2. The PHY's own analog
+  supplies are ``avdd[1:0]`` and ``avss[1:0]`` and reach only their pads.
 - The layout needs no fill from the chip inside its outline or its keep-out,
   and it brings its own density: at least 25% Activ and 25% of each of
   Metal1 to Metal5 in any 800 um window, with the chip's fill around it.
@@ -908,6 +1036,8 @@ the hand-off set into ``build/handoff``.
        ``serdes_phy.gds``
    * - pad list (see `Package and pads`_)
      - ``amaryllis_chip_pads.csv``
+   * - scan chain order (see `Scan test`_)
+     - ``amaryllis_chip_scan_chains.txt``
 
 The flow extracts one SPEF, with the kit's reference rules, which are nominal.
 ``scripts/handoff_views.tcl`` therefore extracts each corner in a session of
@@ -916,7 +1046,8 @@ the slow corner and by 0.89 at the fast one, the spread that sign-off takes for
 its max and min RC. The kit's open min, nominal and max rule sets are not used,
 because their nominal gives 2.6 times the reference capacitance on this chip
 (778 pF against 296 pF over all nets). Each timing model is written from its
-own corner's SPEF with the ``func`` constraints.
+own corner's SPEF with the ``func`` constraints. The timing models therefore
+cover the functional mode only, and no typical-corner model is written.
 
 Figures that rest on the SRAM or PHY models are marked as estimates in the
 run records.

@@ -104,3 +104,12 @@ holds the figures of the last recorded sign-off.
      - clean
      - 33,747, 52.5%
      - runs/flow5.rst
+   * - flow6
+     - clean checkout of f7f2ba0 (RTL ea86c14, flow as flow5), ``make signoff``
+     - sealed and filled GDS after the ECO, whole sign-off, own checks
+     - +0.274 / 0 (shift, capture); +0.670 (func)
+     - +0.070 (fast, all modes)
+     - 0
+     - clean
+     - 33,747, 52.5%
+     - runs/flow6.rst

@@ -7,43 +7,49 @@ bridges the link's Ethernet channel to RMII and its HDLC channel to an SPI
 host. It is one flat IHP SG13G2 chip at 122.88 MHz in an 80-lead QFN, with
 eight SRAMs, a pad ring and the PHY as a black box whose views are in views/.
 
-![routed chip, run flow5](runs/layout.png)
+![routed chip, run flow6](runs/layout.png)
 
 The specification is in doc/ (reStructuredText): doc/specification.rst,
 doc/interface.rst (ports, SPI protocol and registers), doc/design_review.rst
-and doc/integration.rst. runs/ holds the run table and a record of each run
-that decided something.
+and doc/integration.rst (package, board, scan test and PHY notes, and the
+hand-off set). runs/ holds the run table and a record of each run that
+decided something.
 
 ## Status
 
-The chip is **not signed off**. The RTL is frozen at commit ea86c14: from
-there on, rtl/ changes only with a reason from a report, a review finding or
-a failing test. The last whole sign-off (`flow5`, runs/flow5.rst: RTL of
-commit ea86c14, flow of commit 05339b9, die 2,506.56 um; build/signoff/flow5b,
-recorded in runs/signoff.csv) ended SIGNOFF OPEN: 28 checks passed, none
-failed, and one item stays open in signoff/pending, the bond pads' TopMetal2
-pins counted as signal wiring above Metal5 (a `tool:` row). The project's own checks
-(`make own-checks`) all pass on the same database.
+The figures below are from run `flow6`: a clean checkout of commit f7f2ba0
+ran `make signoff` alone (runs/flow6.rst), and the capture simulation and
+`make views` ran from commit 1d31ef8 on the same database, since they landed
+after it started. Sign-off ended SIGNOFF OPEN with 30 checks passed and
+routing open on the `tool:` row. The RTL is frozen at commit ea86c14, and
+rtl/ changes only with a reason from a report, a review finding or a failing
+test. The flow gives the same database as run flow5 at its fixed thread
+count.
 
-| target | limit | measured on flow5 | source | state |
+| target | limit | measured on flow6 | source | state |
 |---|---|---|---|---|
 | setup, slow corner, extracted, all modes | slack >= 0 at 8.138 ns | +0.274 ns (shift, capture), +0.670 ns (func) | sign-off | met |
 | hold, fast corner, all modes | slack >= 0 | +0.070 ns | sign-off | met |
-| PHY receive / transmit windows | 3.6 ns; 3.2 / 0.2 ns | worst slack 0.109 ns (receive hold, fast) | scripts/phy_interface_slack.tcl | met |
-| clk_core insertion from the pad | at most 3.5 ns | 3.148 ns | scripts/clock_tree_report.tcl | met |
-| clk_core skew | at most 0.6 ns | 0.439 ns | scripts/clock_tree_report.tcl | met |
-| core utilisation | 53% | 52.5% on a 2,506.56 um die | scripts/check_floorplan.py, sign-off placement | met |
+| PHY receive / transmit windows | 3.6 ns; 3.2 / 0.2 ns | worst slack 0.109 ns (receive hold, fast) | make phy-slack | met |
+| clk_core insertion from the pad | at most 3.5 ns | 3.148 ns | make clock-tree | met |
+| clk_core skew | at most 0.6 ns | 0.439 ns | make clock-tree | met |
+| core utilisation | 53% | 52.5% | scripts/check_floorplan.py, sign-off placement | met |
+| die area | at most 6,283,000 um2 (locked) | 6,282,843 um2 (2,506.56 um square) | sign-off goals | met |
 | placed cells | about 31,000 | 33,747 (705,489 um2) | sign-off placement | |
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5; bond pads on TopMetal2 | sign-off routing | open (tool row) |
-| PHY keep-out and analog nets | no core shape, pads only | clean | scripts/check_phy_isolation.py | met |
+| PHY keep-out and analog nets | no core shape, pads only | clean | make phy-isolation | met |
 | slew, capacitance, fanout | Liberty and SDC | no miss | sign-off | met |
-| DRC | no marker | clean | sign-off | met |
+| DRC | no marker | clean (extra rules not run) | sign-off | met |
 | LVS | clean | clean | sign-off | met |
 | power | | 66.0 mW, typical, test=workload | sign-off | |
 | static IR drop | 3% per rail | 0.47% VDD, 0.43% VSS | sign-off | met |
-| bench, gate-level simulation | every run | 9 of 9 on RTL; 18 of 18 on netlists | sign-off | met |
-| coverage, mutants | 90%; 26 of 30 and 14 of 20 | pass; 26 of 30 and 16 of 20 | sign-off | met |
-| scan shift | every chain | 16 chains of 370 to 371 flops | scripts/scan_shift.sh | met |
+| bench, gate-level simulation | every run | 11 of 11 on RTL; 22 of 22 on netlists | sign-off | met |
+| coverage | 90% | 98.8% lines, 98.3% branches | sign-off | met |
+| mutants | 85% and 70% | 28 of 30 and 17 of 20; survivors 24 and 27 proved equal | sign-off, make equiv-survivors | met |
+| committed PHY views | equal to a fresh build | 5 of 5 | sign-off rebuilt | met |
+| scan shift | every chain | 16 chains of 370 to 371 flops | make scan-shift | met |
+| scan capture with routed delays | no mismatch | 35,574 bits, slow and fast; no timing checks | make capture-sim | met, checks open |
+| pad list | agrees with doc/integration.rst | 80 of 80 leads | make views | met |
 | frame_cycles | at most 32 | 32 | test=workload | met |
 | iq_words_per_frame | at least 15 | 15 | test=workload | met |
 | hf_tx_latency | at most 8 cycles | 7 (at every comma offset) | test=workload, test=comma | met |
@@ -51,36 +57,49 @@ pins counted as signal wiring above Metal5 (a `tool:` row). The project's own ch
 
 Closed: every unit and macro is in at full size; `ETH_DESC_DEPTH` is 32 from
 the placed counts (runs/sizing.rst); the hyperframe loop takes 7 and 9 cycles
-at 1228.8 Mbit/s and 8 and 9 at 614.4 Mbit/s at every comma offset; the bench,
-gate-level simulation, coverage and mutants pass on the frozen RTL; the routed
-chip meets setup and hold in the func, shift and capture modes at every
-corner, the clock insertion and skew targets, 53% utilisation, the PHY
-keep-out, slew and load limits, DRC (density included), LVS, power and IR
-drop; scan shifts through all 16 chains.
+at 1228.8 Mbit/s and 8 and 9 at 614.4 Mbit/s at every comma offset; the
+specification's open points are settled in doc/interface.rst, the model and
+the bench (downlink words after a far-end rate change, the uplink FIFO
+overflow level, dropped frames and `ETH_LINK_RX`, frame starts in
+`HDLC_TX_WINDOW`, the far end's view of a cut HDLC frame, and test mode); the
+routed chip meets setup and hold in the func, shift and capture modes at
+every corner, the clock insertion and skew targets, 53% utilisation and the
+locked outline, the PHY keep-out, slew and load limits, DRC (density
+included), LVS, power and IR drop; scan shifts through all 16 chains and
+captures the same bits with routed delays as without.
 
 Open:
-- the bond pads on TopMetal2 fail sign-off's signal top-layer rule (a `tool:`
-  row in signoff/pending; the core's signal routing stays on Metal2 to Metal5,
-  as scripts/check_floorplan.py shows).
-- four mutants survive within the bar: a Gray-decode constant of the uplink
-  FIFO (an overflow level the specification does not fix), the phase term of
-  the downlink load enable and a synchroniser stage without reset (no effect
-  at the pins), and a test clock mux input (test mode only).
-- the PHY is a black box: its layout view holds only pins and fill that
-  stands for its layout in the density checks, and every figure at its
-  boundary rests on the views in views/.
-- after the far end switches rate, downlink words decoded from noise may
-  reach the FPGA until sync is lost; whether they must be dropped is an open
-  point of the specification.
+- the bond pads on TopMetal2 fail sign-off's signal top-layer rule (the
+  `tool:` row above).
+- the capture simulation runs without the cell models' timing checks
+  (`capture_sdf` above), so SRAM input setup and hold in capture are judged
+  only by sign-off's timing.
+- three control mutants survive within the bar (101 in the HDLC queue's host
+  logic, 105 in the Ethernet link transmit turn, 108 in the L1 word decode),
+  and sign-off lists survivors 24 and 27, which the project proves equal
+  with `make equiv-survivors`; the proof of 24 rests on stated assumptions
+  about the receive framer.
+- sign-off notes eight multicycle or hold-only false paths whose proof it
+  leaves to the project. The downlink hold multicycle has the RTL assertion
+  `dl_load_phase`, and the false paths start at asynchronous pins that reach
+  only synchronisers. The two-cycle settling of `alarm`, `spi_irq_n` and
+  `tick_10ms` has a written reason and no bench assertion.
+- the bench takes 39.8 s of RTL simulation against sign-off's 40 s guide,
+  with no margin left.
+- the PHY is a black box: its layout view holds only pins and fill, and
+  every figure at its boundary rests on the views in views/.
 - sign-off leaves the kit's extra DRC rules out on a design of this size, as
   at a release.
 
 ## Tools
 
 The project needs the machine image's tools: `signoff` (the project's
-sign-off command), Yosys with read_slang, OpenROAD and OpenROAD-flow-scripts
-in `$FLOW_HOME`, Verilator, Icarus Verilog, KLayout (with `$PYTHON_EXE`), Python
-3.11 and the IHP SG13G2 kit in `$PDK_ROOT`.
+sign-off command), Yosys with read_slang, SymbiYosys with ABC's pdr engine,
+OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, Icarus Verilog
+(with SDF annotation), KLayout (with `$PYTHON_EXE`), Python 3.11 and the IHP
+SG13G2 kit in `$PDK_ROOT`. The Makefile gives each of these variables its
+usual default, and `FLOW_THREADS` and `SIGNOFF_THREADS` (8 by default) set the
+thread counts.
 
 ## Test command
 
@@ -94,6 +113,9 @@ and calls it.
 
 Other targets: `make bench` (the chip bench alone), `make place`, `make route`,
 `make flow-final` (route, ECO, sealed and filled GDS), `make signoff` (all of
-that, the whole sign-off and the own checks), `make own-checks`, `make views`
-(GDS, LEF, Liberty, netlist, SPEF, SDC, PHY views and pad list in
-build/handoff).
+that, the whole sign-off and the own checks), `make own-checks` (four-state
+check, scan shift, scan capture with routed delays, clock tree, PHY slack and
+isolation, the survivors' equivalence proofs and the floorplan check),
+`make phy-views` (a fresh copy of the PHY's views in build/views) and
+`make views` (the hand-off set in build/handoff, with the pad list held to
+doc/integration.rst).
