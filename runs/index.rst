@@ -9,7 +9,9 @@ Cells are placed standard cells without pads, fill and macros.
 The RTL is frozen at commit ea86c14, after the last changes that the third
 pass called for (runs/flow3.rst). From flow4 on, rtl/ changes only with a
 reason from a report, a review finding or a failing test. runs/signoff.csv
-holds the figures of the last recorded sign-off.
+holds the figures of the last recorded sign-off. Release 1.0 (commit
+bfe537a) is the database of flow6, and its release run is recorded in
+runs/release.rst.
 
 .. list-table::
    :header-rows: 1

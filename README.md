@@ -15,6 +15,41 @@ and doc/integration.rst (package, board, scan test and PHY notes, and the
 hand-off set). runs/ holds the run table and a record of each run that
 decided something.
 
+## Release 1.0
+
+Release 1.0 is commit bfe537a. The chip is **not signed off**: the last
+whole sign-off ends SIGNOFF OPEN, not SIGNOFF PASS, because one of its items
+stays open, and the release run (`signoff run --release`, which fails on any
+open item) ends SIGNOFF FAIL on that item alone, with 30 checks passed
+(runs/release.rst). What the release holds:
+
+- the RTL frozen at commit ea86c14, with its bench, model and specification;
+- the routed chip of run `flow6` (runs/flow6.rst), which passes every check
+  of function, timing, layout, power and IR drop in sign-off, and every one
+  of the project's own checks;
+- the hand-off set that `make views` writes into build/handoff (GDS with
+  seal ring and fill, LEF, Liberty, netlist, SPEF and SDC per corner and
+  mode, PHY views, pad list, scan chain order), described in
+  doc/integration.rst.
+
+Open, and why:
+
+- `amaryllis:routing:top_layer` (a `tool:` row in signoff/pending): the 64
+  port nets end on their bond pads, whose only pin is on TopMetal2, and
+  sign-off counts that pin as signal wiring above Metal5. The routed signal
+  wires stay on Metal2 to Metal5, which scripts/check_floorplan.py checks in
+  its place.
+- `capture_sdf` (an own row in signoff/pending): Icarus runs none of the
+  timing checks of the kit's cell and SRAM models, so the capture simulation
+  with routed delays compares captured bits only.
+- the PHY is a black box, and every figure at its boundary rests on the
+  views in views/.
+
+To rebuild it from a clean checkout, with `build` an empty folder or a link
+to one: `make signoff` (synthesis to the sealed and filled GDS, the ECO, the
+whole sign-off and the own checks, about two hours on 8 threads), then
+`make views`.
+
 ## Status
 
 The figures below are from run `flow6`: a clean checkout of commit f7f2ba0
