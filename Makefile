@@ -122,3 +122,24 @@ phy-views:
 
 clean:
 	rm -rf build/flow build/signoff build/bench
+
+# Release 1.1: a functional ECO on release 1.0's routed chip
+# eco/rtl.patch and eco/tests.patch apply to a copy of the RTL and bench in
+# build/eco/src, which eco/design.json names. Files there change only where
+# their content does, so the later steps redo only what a patch changed.
+ECO_SRC = build/eco/src
+.PHONY: eco-src eco-bench
+eco-src:
+	rm -rf $(ECO_SRC).new
+	mkdir -p $(ECO_SRC).new
+	cp -r rtl tb $(ECO_SRC).new/
+	cd $(ECO_SRC).new && patch -s -p1 --no-backup-if-mismatch < $(CURDIR)/eco/rtl.patch
+	if [ -s eco/tests.patch ]; then \
+	  cd $(ECO_SRC).new && patch -s -p1 --no-backup-if-mismatch < $(CURDIR)/eco/tests.patch; fi
+	mkdir -p $(ECO_SRC)
+	rsync -rc --delete $(ECO_SRC).new/ $(ECO_SRC)/
+	rm -rf $(ECO_SRC).new
+
+# The ECO's bench on its RTL copy (make eco-bench RUNS="test=slips")
+eco-bench: eco-src
+	DESIGN_JSON=eco/design.json BENCH_BUILD=build/eco/bench bash tests/run_bench.sh $(RUNS)

@@ -4,7 +4,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p "$build"
 
