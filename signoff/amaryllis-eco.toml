@@ -1,0 +1,28 @@
+# Amaryllis-CPRI chip, release 1.1: the functional ECO on release 1.0's routed chip
+
+include = ["signoff/amaryllis.limits.toml", "signoff/amaryllis.common.toml"]
+design = "eco/design.json"
+patience = 3
+
+# Release 1.0's final database is the start; the ECO's database is the variant eco11
+# of the same flow folder. files.synth is the patched RTL synthesised alone.
+[vars]
+variant = "eco11"
+work = "build/flow"
+views = "build/views"
+
+[files]
+synth = "build/eco/flow/results/ihp-sg13g2/amaryllis/base/1_2_yosys.v"
+odb = "$work/results/ihp-sg13g2/amaryllis/$variant/6_final.odb"
+gds = "$work/results/ihp-sg13g2/amaryllis/$variant/6_final.gds"
+
+# Release 1.0's ports, pins, outline and placement stay as they were
+[frozen]
+start = "$work/results/ihp-sg13g2/amaryllis/eco/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "release 1.1 is a functional ECO on release 1.0's routed chip, whose package, board and pad ring it keeps"
+
+# Size of the patch, from the plan in doc/interface.rst: three flops and about thirty gates
+[[goal]]
+figure = "cells_moved"
+max = 0
