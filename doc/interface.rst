@@ -5,7 +5,10 @@ Amaryllis-CPRI has four neighbours: the SFP module through its PHY macro,
 the front-end FPGA on two IQ buses, an Ethernet PHY on RMII and a host on
 SPI. Each is described here as seen at the pins, fully enough for a testbench
 to check every output from this document alone. Cycle counts are
-``clk_core`` cycles of 8.138 ns.
+``clk_core`` cycles of 8.138 ns. Releases 1.0 and 1.1 behave alike at every
+pin except in two places, which say what each release does: the downlink's
+handling of code errors and the hold of ``spi_irq_n``. Both releases read
+0x00010000 in ``VERSION``.
 
 Pins
 ----
@@ -453,10 +456,10 @@ after its first hyperframe start. Data is 0 whenever valid is 0.
 ``SOFT_RESET[1]``, in which valid, frame and data fall where it next falls.
 
 Hyperframe sync is lost only at the second K28.5 in a row that is missing
-from its place. When the received stream stops making sense while sync is
-held, for example because the far end has switched its line rate, the chip
-goes on decoding what it receives until then, and the FPGA sees every slot as
-before, with
+from its place. In release 1.0, when the received stream stops making sense
+while sync is held, for example because the far end has switched its line
+rate, the chip goes on decoding what it receives until then, and the FPGA sees
+every slot as before, with
 ``dl_iq_valid`` and ``dl_iq_frame`` in their usual places. The data of words
 decoded from codes received after the change is not defined, and nothing at
 the bus marks them. The host sees the code errors among them in
@@ -468,11 +471,189 @@ returns. At 1228.8 Mbit/s sync falls before W=15 of that last basic frame is
 loaded, so its W=15 slot already has ``dl_iq_valid`` low. At 614.4 Mbit/s the
 frame has all 15 words. A
 code that happens to decode as a K28.5 in the expected place keeps sync for
-one more hyperframe.
+one more hyperframe. Release 1.1 keeps this end of the downlink and mutes
+words before it, as the next section describes.
 
 The phase of ``dl_iq_clk`` is set at each hyperframe start. When it has to
 move, ``dl_iq_clk`` stays high for one extra ``clk_core`` cycle, so no pulse
 is ever shorter than 8.1 ns.
+
+Downlink code errors in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds two rules to the downlink so that words decoded from a
+broken stream do not reach the FPGA as good data. A word whose code the
+decoder flags leaves with data 0 (word mute), and once 16 codes are flagged
+in one window the whole bus goes quiet until the stream is clean again (burst
+mute). Hyperframe sync, the comma offset, the transmit framer's flywheel, the
+startup state machine, ``CODE_ERRORS`` and the alarms behave exactly as in
+release 1.0, and neither rule moves a slot or adds a cycle of latency.
+
+Cycles here are numbered as in the hyperframe loop in :doc:`specification`,
+from cycle 0 of the hyperframe, where its K28.5 is or would be. While sync is
+held, word W of basic frame X (W=0 is the control word) is complete in cycle
+t = 3 + 32X + 2W. At 1228.8 Mbit/s its low byte's code is decoded in cycle
+t - 1 and its high byte's in cycle t. At 614.4 Mbit/s its code is decoded in
+cycle t. The output registers take the word on the edge that ends cycle
+t + 2, so it is at the pins in slot W (slot 16 for W=0) from cycle t + 3. For
+example, the frame strobe of X=0 is launched by the edge that starts cycle 8.
+
+A flagged code is one that ``CODE_ERRORS`` counts: a code decoded while sync
+is held (the K28.5 that gives sync included) that is not a valid code at the
+decoder's running disparity. The decoder keeps its running disparity from the
+received sub-blocks, valid or not, by the rules of IEEE 802.3, clause 36. A
+6-bit sub-block with more 1s than 0s, or 000111, leaves it positive, one with
+fewer 1s, or 111000, leaves it negative, and any other balanced sub-block
+leaves it as it was. The 4-bit sub-block does the same with 0011 (positive)
+and 1100 (negative).
+
+Word mute
+^^^^^^^^^
+
+A word in slots 1 to 15 leaves with ``dl_iq_data`` at 0 when the decoder
+flags any of its codes (either code at 1228.8 Mbit/s, its one code at
+614.4 Mbit/s). ``dl_iq_valid`` and ``dl_iq_frame`` are as usual. Flags on
+the control word's codes mute nothing, since slot 16 has data 0 anyway.
+
+The rule follows the decoder's flags, not the line errors, and the two can
+differ in both directions:
+
+- One bad code can flag two codes and mute two words. When the received code
+  leaves the decoder's disparity opposite to the sender's, the decoder also
+  flags the next code that has an unbalanced sub-block or one of 000111,
+  111000, 0011 and 1100, although that code arrived intact. After it the two
+  disparities agree again. Codes whose sub-blocks are all balanced pass
+  unflagged in between, so the second flag can fall in the same word, in the
+  next slot, in a later basic frame, or in the control word's time (slot 16,
+  valid 0), and at the latest at the next K28.5.
+- A code corrupted into another code that is valid at the decoder's disparity
+  is not flagged, and its word leaves with wrong data and valid 1. A single
+  bit error that gives a valid code always moves the decoder's disparity, so
+  a later code is then flagged as above. Errors in two or more bits can give
+  a valid code with the same disparity, and then nothing is flagged. For
+  example D21.5 (``101010 1010``) received as D22.5 (``011010 1010``) passes
+  as 0xB6.
+
+For example, take running disparity negative before IQ word W=5 at
+1228.8 Mbit/s, with W=5 = 0x4A4A (D10.2, D10.2) and W=6 = 0x0000 (D0.0, D0.0).
+The line carries ``010101 0101``, ``010101 0101``, ``100111 0100``,
+``100111 0100``, and the sender's disparity stays negative throughout. If
+bit h of the second code is received wrong, as ``010101 0111``, the decoder
+flags it (it is not a code at negative disparity) and its 4-bit sub-block
+leaves the decoder's disparity positive. The next code, ``100111 0100``,
+has a 6-bit sub-block with more 1s, which is a disparity error at positive
+disparity, so it is flagged too, and its sub-blocks bring the decoder back to
+negative. The last code is clean. Slots 5 and 6 both leave with valid 1 and
+data 0. At 614.4 Mbit/s the same bytes (W=5 = 0x4A, W=6 = 0x00) mute the
+same two slots.
+
+Burst mute
+^^^^^^^^^^
+
+Flags are counted in the windows of 8,192 cycles that local LOS uses. The
+windows run free of the hyperframe. Counting the rising ``clk_core`` edges
+at which ``rst_n`` is high as 1, 2, 3 and so on, window n is the 8,192 cycles
+that start at edge 2 + 8,192n. ``SOFT_RESET[1]`` restarts them where the link
+datapath leaves reset. At the pins the end of a window is seen when it held
+16 flags or more: local LOS (``L1_STATUS[8]``) rises in cycle e + 2, where e
+is the window's last cycle.
+
+The flag of a code decoded in cycle c counts in cycle c + 1, in the window
+that holds that cycle. When a window counts its 16th flag in any cycle but its last, the burst
+mute starts. Every word complete in cycle c + 1 or later, c being the decode
+cycle of that 16th flagged code, then leaves with ``dl_iq_valid``,
+``dl_iq_frame`` and ``dl_iq_data`` all 0. In slots:
+
+- At 614.4 Mbit/s the word of the 16th flagged code leaves with valid 1 and
+  data 0 (word mute) and every later slot has valid 0.
+- At 1228.8 Mbit/s, when the 16th flagged code is a word's low byte, that
+  word's slot is the first with valid 0. When it is the high byte, that slot
+  has valid 1 and data 0 and the next slot is the first with valid 0.
+
+A 16th flag that counts in the last cycle of its window (its code decoded in
+the window's second last cycle) starts no burst mute, although local LOS
+rises at the end of that window as in release 1.0. The next window counts
+from 0 again. Flags after the 16th change nothing.
+
+The mute ends at a hyperframe start. While sync is held, the receive framer
+marks the hyperframe start in cycle 4 of every hyperframe, also in the one
+that gives sync and in one whose K28.5 is missing for the first time. The mute
+ends there when both of these hold:
+
+- the last window that ended in cycle 3 or earlier counted fewer than 16
+  flags, and
+- the window that holds cycle 4 has counted fewer than 16 flags in its
+  cycles up to cycle 3.
+
+Slots are then as usual from W=1 of that hyperframe (word mute still
+applies). Otherwise the next hyperframe start is tried. The mute stays on
+while sync is lost, because there is no hyperframe start, so after a far-end
+rate change it normally ends in the first hyperframe in sync on the new
+stream. ``rst_n`` and ``SOFT_RESET[1]`` clear it.
+
+For example, at either rate with window edges falling so that every window
+ends in cycle 8,190 of a hyperframe, 15 flagged codes in basic frame X=40
+of hyperframe H mute only their own words. A 16th flagged code on W=1 of
+X=41 (decoded in cycle 1,316 at 1228.8 Mbit/s if it is the low byte, or
+in cycle 1,317 if it is the high byte or at 614.4 Mbit/s) starts the burst
+mute as listed above. The window ending in cycle 8,190 of H had 16 flags, so
+the hyperframe start of H+1 keeps the mute. The window that ends in cycle
+8,190 of H+1 is clean, so the mute ends at the start of H+2, whose W=1 is the
+first valid slot again.
+
+The mute has no register bit of its own. The host sees it through local LOS,
+which rises in cycle e + 2 after the window that muted (``L1_STATUS[8]``,
+with ``IRQ_STATUS[1]`` and the ``alarm`` pin following as in release 1.0),
+and through
+``CODE_ERRORS`` and ``IRQ_STATUS[13]``, which count and report every flag as
+in release 1.0. Local LOS returns the startup state machine to B, as it does
+in release 1.0.
+
+Unmarked words after a far-end rate change
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+After the far end switches its rate, the words that still reach the FPGA
+with valid 1 and their data are those decoded cleanly from the new stream
+before the burst mute starts. The change can fall anywhere against the
+windows, so one window can end after counting 16 flags from the new stream
+with the 16th in its last cycle, and the next window then needs 16 more.
+When the new stream is broken throughout, so that a whole window sees far
+more than 16 flags, the mute therefore starts after the 32nd flag at the
+latest. Any number of clean
+codes can come between two flags, so without an assumption about the received
+bits there is no bound below release 1.0's. A stream that gives fewer than 16
+flags per window lets every unflagged word through until sync falls: up to 7,679 words
+at 1228.8 Mbit/s and 7,680 at 614.4 Mbit/s, the last frame strobe coming
+16,361 cycles after cycle 0 of hyperframe N as above, and one hyperframe
+(3,840 words) more for each K28.5 decoded in its place.
+
+With random bits after the change, every 10-bit group equally likely and
+independent of the others, the bound is small. Of the 1,024 groups the
+decoder takes exactly 268 as valid at negative disparity and 268 at positive
+disparity (256 data and 12 control codes each), so every group is clean with
+probability 268/1,024 = 0.262 whatever the disparity, and the flags are
+independent. Counting clean words before the 32nd flag, with control words
+counted as IQ words to stay on the safe side:
+
+.. list-table:: Clean words before the burst mute, random bits
+   :header-rows: 1
+
+   * - line rate
+     - word clean
+     - mean
+     - reached with probability below 10\ :sup:`-12`
+   * - 1228.8 Mbit/s
+     - 0.0685
+     - 1.5 (1.7 if the change falls between the two codes of a word)
+     - 20
+   * - 614.4 Mbit/s
+     - 0.262
+     - 11.3
+     - 54
+
+So with random bits at most 19 words at 1228.8 Mbit/s and 53 at
+614.4 Mbit/s pass unmarked, except with a probability below 10\ :sup:`-12`
+per rate change.
 
 Uplink
 ~~~~~~
@@ -916,7 +1097,11 @@ and is used in the next negotiation after that.
 
 ``spi_irq_n`` is low while ``IRQ_STATUS & IRQ_ENABLE`` is not 0, one cycle
 after the status changes. ``IRQ_STATUS`` collects events whether or not they
-are enabled.
+are enabled. In release 1.1 the pin also keeps each new level for the cycle
+after it changes, so every level lasts at least two cycles. A status change
+that falls in that cycle reaches the pin one cycle later than usual, and a
+bit set and cleared in consecutive cycles gives a low pulse of two cycles
+instead of one.
 
 .. list-table:: Status and counter registers
    :header-rows: 1

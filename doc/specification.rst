@@ -307,7 +307,8 @@ up to about 31,000 placed cells.
      - 1,500
    * - IQ downlink
      - ``iq_downlink``
-     - output registers on the two-cycle load, forwarded clock
+     - output registers on the two-cycle load, forwarded clock, word and
+       burst mute (release 1.1)
      - 1,500
    * - IQ uplink
      - ``iq_uplink``
@@ -316,7 +317,7 @@ up to about 31,000 placed cells.
    * - control words
      - ``cw_engine``, ``l1_alarms``
      - 64-subchannel demultiplexer, received hyperframes and transmit table in
-       SRAM, L1 alarms, ``alarm`` pin
+       SRAM, L1 alarms, ``alarm`` pin, burst mute flag (release 1.1)
      - 4,000
    * - startup
      - ``startup_fsm``
@@ -381,6 +382,10 @@ codes into words in the decode register. A K28.5 seen without sync starts the
 position counters, and the next K28.5 in its expected place gives hyperframe
 sync. Sync is lost after two missing K28.5 in a row, or at once when the
 elastic buffer restarts. Code errors are counted only while sync is held.
+In release 1.1 they also mute the downlink: a word with a flagged code leaves
+with data 0, and 16 flagged codes in one local-LOS window mute every slot
+until a hyperframe start after a window with fewer. :doc:`interface` gives
+both rules by cycle and slot.
 
 Transmit link
 ~~~~~~~~~~~~~
