@@ -1,10 +1,11 @@
 """Link-level model of the chip: what goes on the line, the IQ buses, RMII and SPI."""
 
 from dataclasses import dataclass
+from fractions import Fraction
 
 from . import cpri_frame, ethernet, hdlc
 from .cpri_frame import BitSource, ControlSettings
-from .line_code import Decoder, Encoder
+from .line_code import Decoder, Encoder, decode
 
 RATE_WIDE = True
 RATE_NARROW = False
@@ -165,6 +166,142 @@ def downlink_end(commas, wide):
     lost = sync_places(commas).index("hunt")
     strobe = (lost * cpri_frame.BASIC_FRAMES_PER_HYPERFRAME - 1) * CYCLES_PER_BASIC_FRAME + DOWNLINK_STROBE_LATENCY
     return strobe, 14 if wide else 15
+
+
+# downlink code errors, release 1.1
+
+RELEASE_1_0 = "1.0"
+RELEASE_1_1 = "1.1"
+CYCLES_PER_HYPERFRAME = CYCLES_PER_BASIC_FRAME * cpri_frame.BASIC_FRAMES_PER_HYPERFRAME
+LOS_WINDOW_CYCLES = 8192
+BURST_FLAGS = 16
+HYPERFRAME_START_CYCLE = 4
+WORD_DONE_CYCLE = 3
+
+
+def code_decode_cycle(k, wide):
+    """Cycle, from cycle 0 of its hyperframe, in which code k of the hyperframe is decoded."""
+    return k + 2 if wide else 2 * k + 3
+
+
+def word_done_cycle(x, w):
+    """Cycle in which word W of basic frame X is complete; its slot loads two cycles later."""
+    return WORD_DONE_CYCLE + CYCLES_PER_BASIC_FRAME * x + 2 * w
+
+
+@dataclass
+class DownlinkRun:
+    slots: dict
+    flags: list
+    burst: list
+
+
+def downlink_run(codes, wide, release=RELEASE_1_1, window_start=0, disparity_positive=False):
+    """Downlink slots for received codes while hyperframe sync is held throughout.
+
+    codes start with the K28.5 of a hyperframe, and cycles count from its cycle
+    0. A local-LOS window starts in cycle window_start (mod 8,192). slots maps
+    (hyperframe, X, W) to (valid, frame, data), flags lists the code indices
+    the decoder flags, and burst the [first, last] cycles of each burst mute.
+    """
+    decoder = Decoder(disparity_positive)
+    per_word = 2 if wide else 1
+    codes_per_hyperframe = cpri_frame.BASIC_FRAMES_PER_HYPERFRAME * cpri_frame.WORDS_PER_BASIC_FRAME * per_word
+    hyperframes = len(codes) // codes_per_hyperframe
+    values = []
+    flags = []
+    for index, code in enumerate(codes):
+        result = decoder.push(code)
+        values.append(result.value)
+        if result.code_error or result.disparity_error:
+            flags.append(index)
+
+    # flags by window, each counted in the cycle after its code
+    counted = {}
+    burst_starts = []
+    for index in flags:
+        hyperframe, k = divmod(index, codes_per_hyperframe)
+        cycle = hyperframe * CYCLES_PER_HYPERFRAME + code_decode_cycle(k, wide) + 1
+        window, place = divmod(cycle - window_start, LOS_WINDOW_CYCLES)
+        counted.setdefault(window, []).append(cycle)
+        if len(counted[window]) == BURST_FLAGS and place != LOS_WINDOW_CYCLES - 1:
+            burst_starts.append(cycle + 2)
+
+    def counted_before(window, cycle):
+        return sum(1 for flag_cycle in counted.get(window, []) if flag_cycle < cycle)
+
+    # burst mute from the 16th flag, ended at a hyperframe start after a clean window
+    burst = []
+    if release == RELEASE_1_1:
+        hyperframe_starts = [h * CYCLES_PER_HYPERFRAME + HYPERFRAME_START_CYCLE for h in range(hyperframes)]
+        pending = sorted(burst_starts)
+        while pending:
+            first = pending.pop(0)
+            last = None
+            for start in hyperframe_starts:
+                if start < first:
+                    continue
+                window = (start - window_start) // LOS_WINDOW_CYCLES
+                last_whole = counted_before(window - 1, start) >= BURST_FLAGS
+                if not last_whole and counted_before(window, start) < BURST_FLAGS:
+                    last = start
+                    break
+            burst.append([first, last])
+            pending = [cycle for cycle in pending if last is not None and cycle > last + 1]
+
+    def muted(cycle):
+        return any(first <= cycle and (last is None or cycle <= last) for first, last in burst)
+
+    slots = {}
+    flagged = set(flags)
+    for hyperframe in range(hyperframes):
+        for x in range(cpri_frame.BASIC_FRAMES_PER_HYPERFRAME):
+            for w in range(cpri_frame.WORDS_PER_BASIC_FRAME):
+                first_code = hyperframe * codes_per_hyperframe + (x * cpri_frame.WORDS_PER_BASIC_FRAME + w) * per_word
+                word = values[first_code]
+                if wide:
+                    word |= values[first_code + 1] << 8
+                load = hyperframe * CYCLES_PER_HYPERFRAME + word_done_cycle(x, w) + 2
+                valid = w != 0 and not muted(load)
+                word_muted = release == RELEASE_1_1 and any(first_code + byte in flagged for byte in range(per_word))
+                data = word if valid and not word_muted else 0
+                slots[(hyperframe, x, w)] = (int(valid), int(valid and w == 1), data)
+    return DownlinkRun(slots, flags, burst)
+
+
+def clean_code_counts():
+    """Number of 10-bit groups the decoder takes without a flag, at negative and positive disparity."""
+    return tuple(sum(1 for code in range(1024)
+                     if not (lambda result: result.code_error or result.disparity_error)(decode(code, positive)))
+                 for positive in (False, True))
+
+
+def clean_words_before_mute(wide, flags=2 * BURST_FLAGS, limit=400):
+    """Distribution of words decoded cleanly from random bits before the flag that starts the burst mute.
+
+    Every group is clean with the same probability at either disparity, so the
+    flags are independent. Control words are counted as IQ words. Returns a
+    dict from the number of clean words to its probability (Fractions).
+    """
+    clean = clean_code_counts()
+    if clean[0] != clean[1]:
+        raise ValueError("clean probability depends on the disparity")
+    p = Fraction(clean[0], 1024)
+    q = 1 - p
+    outcomes = [(0, p * p), (1, 2 * p * q), (2, q * q)] if wide else [(0, p), (1, q)]
+    state = {(0, 0): Fraction(1)}
+    done = {}
+    while state:
+        following = {}
+        for (seen, words), chance in state.items():
+            for count, outcome in outcomes:
+                key = (seen + count, words + (count == 0))
+                if key[0] >= flags or key[1] >= limit:
+                    done[words] = done.get(words, 0) + chance * outcome
+                else:
+                    following[key] = following.get(key, 0) + chance * outcome
+        state = following
+    return done
 
 
 # uplink IQ FIFO

@@ -123,6 +123,25 @@ class Decoded:
     disparity_positive: bool
 
 
+def received_disparity(bits, disparity_positive):
+    """Running disparity after ten received bits, as the receiver keeps it.
+
+    It follows the received sub-blocks whether or not the code is valid. The
+    balanced 000111 and 0011 leave it positive and 111000 and 1100 negative,
+    which for a wrong code can differ from what the sender had.
+    """
+    six, four = bits[:6], bits[6:]
+    if six.count("1") > 3 or six == "000111":
+        disparity_positive = True
+    elif six.count("1") < 3 or six == "111000":
+        disparity_positive = False
+    if four.count("1") > 2 or four == "0011":
+        disparity_positive = True
+    elif four.count("1") < 2 or four == "1100":
+        disparity_positive = False
+    return disparity_positive
+
+
 def decode(code, disparity_positive):
     """Decode one code against the running disparity before it."""
     global _DECODE_TABLE
@@ -130,7 +149,7 @@ def decode(code, disparity_positive):
         _DECODE_TABLE = _build_decode_table()
 
     bits = code_to_bits(code)
-    after = _next_disparity(bits[6:], _next_disparity(bits[:6], disparity_positive))
+    after = received_disparity(bits, disparity_positive)
     entry = _DECODE_TABLE.get(code)
     if entry is None:
         return Decoded(0, False, True, False, after)

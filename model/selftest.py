@@ -5,7 +5,9 @@ import sys
 from . import cpri_frame, ethernet, hdlc
 from .amaryllis_model import (ControlSettings, LinkReceiver, LinkTransmitter, StartupStep,
                               ethernet_source, hdlc_source, spi_read, spi_write, startup_step,
-                              uplink_overflow, uplink_take_cycle, sync_places, downlink_end)
+                              uplink_overflow, uplink_take_cycle, sync_places, downlink_end,
+                              downlink_run, clean_code_counts, clean_words_before_mute, iq_pattern,
+                              RELEASE_1_0, RELEASE_1_1)
 from .line_code import Decoder, Encoder, code_to_bits, decode, encode
 
 results = {"passed": 0, "failed": 0}
@@ -167,6 +169,161 @@ check("sync places", sync_places([True, False, True, False, False, True, True]),
 check("downlink end at 1228.8", downlink_end([True, False, False], True), (16361, 14))
 check("downlink end at 614.4", downlink_end([True, False, False], False), (16361, 15))
 check("downlink end after a noise K28.5", downlink_end([True, False, True, False, False], True), (32745, 14))
+
+# release 1.1 downlink code errors
+# The decoder's disparity follows the received sub-blocks, so 111000 and 1100
+# leave it negative even where the sender was positive.
+check("received 111000 1100 at positive disparity", decode(int("0011000111", 2), True).disparity_positive, False)
+check("received 000111 0011 at negative disparity", decode(int("1100111000", 2), False).disparity_positive, True)
+check("clean codes at each disparity", clean_code_counts(), (268, 268))
+
+
+def downlink_codes(wide, hyperframes, words=None):
+    words = words or {}
+
+    def iq(hfn, x, w, wide_):
+        value = words.get((hfn, x, w), iq_pattern(hfn, x, w, wide_))
+        return value if wide_ else value & 0xFF
+
+    transmitter = LinkTransmitter(ControlSettings(wide=wide), iq=iq)
+    frames, codes = [], []
+    for _ in range(hyperframes):
+        frame, hyperframe_codes = transmitter.next_hyperframe()
+        frames.append(frame)
+        codes += hyperframe_codes
+    return frames, codes
+
+
+def code_at(wide, hyperframe, x, w, byte=0):
+    per_word = 2 if wide else 1
+    return ((hyperframe * 256 + x) * 16 + w) * per_word + byte
+
+
+def flag_one(codes, index):
+    """Change one bit of a code so that the decoder flags it and keeps the sender's disparity."""
+    decoder = Decoder()
+    for code in codes[:index]:
+        decoder.push(code)
+    after = decode(codes[index], decoder.disparity_positive).disparity_positive
+    for bit in range(10):
+        result = decode(codes[index] ^ 1 << bit, decoder.disparity_positive)
+        if (result.code_error or result.disparity_error) and result.disparity_positive == after:
+            codes[index] ^= 1 << bit
+            return
+    raise ValueError("no such bit")
+
+
+def changed_slots(run, frames):
+    """Slots that differ from the words sent, as (hyperframe, X, W): (valid, frame, data)."""
+    changed = {}
+    for (hyperframe, x, w), slot in run.slots.items():
+        sent = (0, 0, 0) if w == 0 else (1, int(w == 1), frames[hyperframe].iq_word(x, w))
+        if slot != sent:
+            changed[(hyperframe, x, w)] = slot
+    return changed
+
+
+def burst_codes(wide, last_byte, hyperframes=3):
+    """15 flagged codes in X=40 and a 16th on W=1 of X=41, its low or its high byte."""
+    per_word = 2 if wide else 1
+    frames, codes = downlink_codes(wide, hyperframes)
+    for index in [code_at(wide, 0, 40, w, per_word - 1) for w in range(1, 16)] + [code_at(wide, 0, 41, 1, last_byte)]:
+        flag_one(codes, index)
+    return frames, codes
+
+
+# windows end in cycle 8,190 of every hyperframe, as in the interface example
+WINDOW_START = 8191
+
+for wide in (True, False):
+    rate = "1228.8" if wide else "614.4"
+    per_word = 2 if wide else 1
+
+    # one flagged code per word mutes that word alone
+    frames, codes = downlink_codes(wide, 1)
+    for w in (2, 5, 9):
+        flag_one(codes, code_at(wide, 0, 10, w, per_word - 1))
+    check(f"{rate} one error per word", changed_slots(downlink_run(codes, wide), frames),
+          {(0, 10, 2): (1, 0, 0), (0, 10, 5): (1, 0, 0), (0, 10, 9): (1, 0, 0)})
+
+    # bit h of D10.2 flips the decoder's disparity, and D0.0 after it is flagged too
+    frames, codes = downlink_codes(wide, 1, {(0, 20, 4): 0x0000 if wide else 0x03,
+                                             (0, 20, 5): 0x4A4A, (0, 20, 6): 0x0000})
+    bad = code_at(wide, 0, 20, 5, per_word - 1)
+    decoder = Decoder()
+    for code in codes[:bad]:
+        decoder.push(code)
+    check(f"{rate} disparity before W=5 negative", decoder.disparity_positive, False)
+    check(f"{rate} W=5 last code", code_to_bits(codes[bad]), "0101010101")
+    codes[bad] ^= 1 << 8
+    run = downlink_run(codes, wide)
+    check(f"{rate} two flags from one bad code", run.flags, [bad, bad + 1])
+    check(f"{rate} two words muted", [run.slots[(0, 20, w)] for w in (4, 5, 6, 7)],
+          [(1, 0, frames[0].iq_word(20, 4)), (1, 0, 0), (1, 0, 0), (1, 0, frames[0].iq_word(20, 7))])
+    check(f"{rate} two words muted and no other", list(changed_slots(run, frames)), [(0, 20, 5)])
+
+    # D21.5 received as D22.5 is valid at the same disparity and passes
+    frames, codes = downlink_codes(wide, 1, {(0, 30, 3): 0xB5B5})
+    codes[code_at(wide, 0, 30, 3)] ^= 0b11
+    run = downlink_run(codes, wide)
+    check(f"{rate} valid substitution unmarked", (run.flags, changed_slots(run, frames)),
+          ([], {(0, 30, 3): (1, 0, 0xB5B6 if wide else 0xB6)}))
+
+    # 15 flags in a window mute only their words
+    frames, codes = burst_codes(wide, 0)
+    codes[code_at(wide, 0, 41, 1)] = downlink_codes(wide, 1)[1][code_at(wide, 0, 41, 1)]
+    run = downlink_run(codes, wide, window_start=WINDOW_START)
+    changed = changed_slots(run, frames)
+    check(f"{rate} 15 flags, no burst mute", (run.burst, sorted(changed) == [(0, 40, w) for w in range(1, 16)],
+                                              set(changed.values())), ([], True, {(1, 0, 0), (1, 1, 0)}))
+
+    # the 16th flag starts the burst mute, which ends at W=1 two hyperframes on
+    for last_byte in range(per_word):
+        frames, codes = burst_codes(wide, last_byte)
+        run = downlink_run(codes, wide, window_start=WINDOW_START)
+        changed = changed_slots(run, frames)
+        first = 1316 + last_byte + (0 if wide else 1) + 3
+        word_muted = last_byte == 1 or not wide
+        check(f"{rate} burst mute cycles, 16th on byte {last_byte}", run.burst, [[first, 16388]])
+        check(f"{rate} slot of the 16th flag, byte {last_byte}", changed[(0, 41, 1)], (1, 1, 0) if word_muted else (0, 0, 0))
+        check(f"{rate} next slot, byte {last_byte}", changed[(0, 41, 2)], (0, 0, 0))
+        check(f"{rate} last muted slot and release", ((1, 255, 15) in changed, (2, 0, 1) in changed), (True, False))
+        check(f"{rate} muted slots, byte {last_byte}",
+              sum(1 for slot in changed.values() if slot == (0, 0, 0)), 7065 - int(word_muted))
+
+        release_1_0 = downlink_run(codes, wide, RELEASE_1_0, window_start=WINDOW_START)
+        check(f"{rate} release 1.0 keeps every slot valid",
+              sum(1 for (hyperframe, x, w), slot in release_1_0.slots.items() if w and slot[0] != 1), 0)
+
+    # a 16th flag counted in the window's last cycle starts no burst mute
+    frames, codes = burst_codes(wide, 0)
+    codes[code_at(wide, 0, 41, 1)] = downlink_codes(wide, 1)[1][code_at(wide, 0, 41, 1)]
+    for k, expected in (((8187, []), (8186, [[8191, 16388]])) if wide else ((4093, []), (4092, [[8190, 16388]]))):
+        edge = list(codes)
+        flag_one(edge, k)
+        check(f"{rate} 16th flag decoded at code {k}", downlink_run(edge, wide, window_start=WINDOW_START).burst, expected)
+
+# a burst across a window end: 15 flags before it and 16 after it at 1228.8 Mbit/s
+frames, codes = downlink_codes(True, 4)
+before = [8187 - 2 * i for i in range(15)]
+after = [code_at(True, 1, 0, w, 1) for w in range(1, 16)] + [code_at(True, 1, 1, 1, 1)]
+for index in before + after[:-1]:
+    flag_one(codes, index)
+run = downlink_run(codes, True, window_start=WINDOW_START)
+check("15 and 15 flags across a window end", run.burst, [])
+flag_one(codes, after[-1])
+run = downlink_run(codes, True, window_start=WINDOW_START)
+changed = changed_slots(run, frames)
+check("15 and 16 flags across a window end", run.burst, [[8192 + 37 + 3, 3 * 8192 + 4]])
+check("slots at the 16th flag of the second window", (changed[(1, 1, 1)], changed[(1, 1, 2)]), ((1, 1, 0), (0, 0, 0)))
+
+# unmarked words with random bits after a far-end rate change
+for wide, mean, reach in ((True, "1.50", 20), (False, "11.34", 54)):
+    rate = "1228.8" if wide else "614.4"
+    spread = clean_words_before_mute(wide)
+    tail = [sum(chance for words, chance in spread.items() if words >= count) for count in (reach - 1, reach)]
+    check(f"{rate} mean clean words before the mute", f"{float(sum(words * chance for words, chance in spread.items())):.2f}", mean)
+    check(f"{rate} clean words reached below 1e-12", (tail[0] >= 1e-12, tail[1] < 1e-12), (True, True))
 
 # HDLC transmit window: 5 bytes in three words, a refused commit, 6 bytes
 queue = hdlc.TransmitQueue()
