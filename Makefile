@@ -128,7 +128,7 @@ clean:
 # build/eco/src, which eco/design.json names. Files there change only where
 # their content does, so the later steps redo only what a patch changed.
 ECO_SRC = build/eco/src
-.PHONY: eco-src eco-bench
+.PHONY: eco-src eco-bench eco-bench-base
 eco-src:
 	rm -rf $(ECO_SRC).new
 	mkdir -p $(ECO_SRC).new
@@ -143,3 +143,17 @@ eco-src:
 # The ECO's bench on its RTL copy (make eco-bench RUNS="test=slips")
 eco-bench: eco-src
 	DESIGN_JSON=eco/design.json BENCH_BUILD=build/eco/bench bash tests/run_bench.sh $(RUNS)
+
+# The ECO's bench on release 1.0's RTL, where every run in BASE_RUNS judges
+# the new downlink rules and must fail
+ECO_BASE = build/eco/base
+BASE_RUNS = test=codeerr test=slips
+eco-bench-base:
+	rm -rf $(ECO_BASE)/src
+	mkdir -p $(ECO_BASE)/src
+	cp -r rtl tb $(ECO_BASE)/src/
+	cd $(ECO_BASE)/src && patch -s -p1 --no-backup-if-mismatch < $(CURDIR)/eco/tests.patch
+	sed 's#build/eco/src/#$(ECO_BASE)/src/#' eco/design.json > $(ECO_BASE)/design.json
+	DESIGN_JSON=$(ECO_BASE)/design.json BENCH_BUILD=$(ECO_BASE)/bench \
+	  bash tests/run_bench.sh $(BASE_RUNS) | tee $(ECO_BASE)/runs.txt || true
+	grep -q "^total [0-9.]* s, \([0-9][0-9]*\) of \1 runs failed$$" $(ECO_BASE)/runs.txt

@@ -93,7 +93,8 @@
       "+test=cm",
       "+test=resets",
       "+test=ulfull",
-      "+test=testmode"
+      "+test=testmode",
+      "+test=codeerr"
     ]
   },
   "spec": "doc/specification.rst",
