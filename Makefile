@@ -13,7 +13,7 @@ include flow/flow.mk
 
 .PHONY: ci model cases bench xcheck check-function check-early check-floorplan \
         place route signoff own-checks scan-shift capture-sim clock-tree phy-slack phy-isolation views phy-views \
-        equiv-survivors clean
+        equiv-survivors check-level-outputs check-level-outputs-cases clean
 
 # The test command of the README: every check that a landing must pass
 ci: model xcheck check-function place check-early check-floorplan
@@ -58,7 +58,8 @@ signoff: flow-final phy-views
 	$(MAKE) own-checks
 
 # Targets that the sign-off command does not measure
-own-checks: xcheck scan-shift capture-sim clock-tree phy-slack phy-isolation equiv-survivors
+own-checks: xcheck scan-shift capture-sim clock-tree phy-slack phy-isolation equiv-survivors \
+            check-level-outputs check-level-outputs-cases
 	$(PYTHON_EXE) scripts/check_floorplan.py --odb $(FINAL_RESULTS)/6_final.odb
 
 # Mutant survivors with no effect at the pins, proved equal to the RTL; the second
@@ -68,6 +69,18 @@ equiv-survivors:
 	python3 tests/equiv/run_equiv.py downlink_load --mutation phase --expect different
 	python3 tests/equiv/run_equiv.py request_sync
 	python3 tests/equiv/run_equiv.py request_sync --mutation one_flop --expect different
+
+# alarm, spi_irq_n and tick_10ms each from one flop through buffers or an inverter,
+# which their multicycle paths in the SDC rely on
+check-level-outputs:
+	python3 scripts/check_level_outputs.py $(FINAL_RESULTS)/6_final.v
+
+# The same check on a good netlist and on one with a gate after the alarm flop
+check-level-outputs-cases:
+	python3 scripts/check_level_outputs.py tests/cases/level_outputs_good.v
+	! python3 scripts/check_level_outputs.py tests/cases/level_outputs_gate.v > build/level_outputs_gate.log
+	grep -q "^FAIL alarm: .*alarm_gate (sg13g2_nand2_1)" build/level_outputs_gate.log
+	grep -q "^2 of 3 level outputs" build/level_outputs_gate.log
 
 scan-shift:
 	bash scripts/scan_shift.sh $(FINAL_RESULTS)/6_final.odb
