@@ -345,6 +345,7 @@ module amaryllis_tb;
 
   // Background scoreboards
   `include "amaryllis_tb_scoreboards.svh"
+  `include "amaryllis_tb_settle.svh"
 
   // Runs
   `include "amaryllis_tb_spec_runs.svh"

@@ -594,6 +594,8 @@
     wait_cycles(6 * 32);
     check_equal(ul_skips + ul_empty_frames, 0, "uplink frames lost after the realignment");
     check(ul_frames_checked - checked_before >= 5, "uplink frames after the realignment not checked");
+
+    irq_clear_after_set();
   endtask
 
   // Control words: the transmit table, the frozen receive window, L1 alarms
