@@ -78,6 +78,7 @@ check-level-outputs:
 # The same check on a good netlist and on one with a gate after the alarm flop
 check-level-outputs-cases:
 	python3 scripts/check_level_outputs.py tests/cases/level_outputs_good.v
+	mkdir -p build
 	! python3 scripts/check_level_outputs.py tests/cases/level_outputs_gate.v > build/level_outputs_gate.log
 	grep -q "^FAIL alarm: .*alarm_gate (sg13g2_nand2_1)" build/level_outputs_gate.log
 	grep -q "^2 of 3 level outputs" build/level_outputs_gate.log
