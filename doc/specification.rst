@@ -757,6 +757,21 @@ and routing. The data changes on the edge where ``dl_iq_clk`` falls, one
 ``clk_core`` period before the rising edge at which the FPGA samples, and the
 next change comes one period after it.
 
+The level outputs ``alarm`` and ``spi_irq_n`` (``clk_core``) and
+``tick_10ms`` (``rx_clk``) drive 4 mA pads into 10 pF, which take about
+8.6 ns at the slow corner, so the constraints give them two cycles of their
+clock to settle (a multicycle setup of 2). That is safe only while each pin
+comes from one flop through buffers or an inverter and its pad, and that flop
+changes at most once in two cycles. ``make check-level-outputs`` walks each
+pin back to its flop in the routed netlist, and the bench's settle check
+(``tb/amaryllis_tb_settle.svh``) judges the second condition at the pins in
+every run. Release 1.0's ``spi_irq_n`` breaks it when a clear of
+``IRQ_STATUS`` lands in the cycle after a set, which test=ulphase provokes, so
+that run fails on release 1.0. Release 1.1 holds the pin for two cycles after
+every change. ``alarm`` follows ``rx_los`` through its synchroniser in both
+releases, so a PHY pin that changes more often than every two cycles breaks
+the rule there, and no run drives one.
+
 .. list-table:: Interface budgets, slow corner for setup, fast for hold (first estimates)
    :header-rows: 1
 

@@ -15,3 +15,9 @@ views = "build/views"
 synth = "$work/results/ihp-sg13g2/amaryllis/base/1_2_yosys.v"
 odb = "$work/results/ihp-sg13g2/amaryllis/$variant/6_final.odb"
 gds = "$work/results/ihp-sg13g2/amaryllis/$variant/6_final.gds"
+
+# The bench's settle check of the level outputs, seen to fail: alarm changes
+# every cycle while its sources stay set
+[[fault]]
+patch = "tests/faults/alarm_single_cycle.patch"
+fails = "bench:run/test=ulfull"
