@@ -128,7 +128,7 @@ clean:
 # build/eco/src, which eco/design.json names. Files there change only where
 # their content does, so the later steps redo only what a patch changed.
 ECO_SRC = build/eco/src
-.PHONY: eco-src eco-bench eco-bench-base
+.PHONY: eco-src eco-bench eco-bench-base eco-equiv-survivors
 eco-src:
 	rm -rf $(ECO_SRC).new
 	mkdir -p $(ECO_SRC).new
@@ -139,6 +139,16 @@ eco-src:
 	mkdir -p $(ECO_SRC)
 	rsync -rc --delete $(ECO_SRC).new/ $(ECO_SRC)/
 	rm -rf $(ECO_SRC).new
+
+# Release 1.1's survivors on its RTL copy: 25 in the downlink load enable, whose
+# load also clears word_error_q, and 27 in the unchanged SPI request synchroniser
+ECO_EQUIV = build/eco/equiv
+eco-equiv-survivors: eco-src
+	python3 tests/equiv/run_equiv.py downlink_load_11 --out $(ECO_EQUIV)
+	python3 tests/equiv/run_equiv.py downlink_load_11 --mutation phase --expect different --out $(ECO_EQUIV)
+	python3 tests/equiv/run_equiv.py request_sync --rtl-root $(ECO_SRC) --out $(ECO_EQUIV)
+	python3 tests/equiv/run_equiv.py request_sync --rtl-root $(ECO_SRC) --mutation one_flop --expect different \
+	  --out $(ECO_EQUIV)
 
 # The ECO's bench on its RTL copy (make eco-bench RUNS="test=slips")
 eco-bench: eco-src

@@ -8,6 +8,11 @@ module iq_downlink_miter (
   input logic [3:0]  rx_word_index,
   input logic        rx_hf_start,
   input logic        rx_hf_sync
+`ifdef RELEASE_1_1
+  ,
+  input logic        rx_code_error,
+  input logic        burst_mute
+`endif
 );
 
   logic [15:0] gold_data;
@@ -28,6 +33,10 @@ module iq_downlink_miter (
     .rx_word_index (rx_word_index),
     .rx_hf_start   (rx_hf_start),
     .rx_hf_sync    (rx_hf_sync),
+`ifdef RELEASE_1_1
+    .rx_code_error (rx_code_error),
+    .burst_mute    (burst_mute),
+`endif
     .dl_iq_data    (gold_data),
     .dl_iq_valid   (gold_valid),
     .dl_iq_frame   (gold_frame),
@@ -43,6 +52,10 @@ module iq_downlink_miter (
     .rx_word_index (rx_word_index),
     .rx_hf_start   (rx_hf_start),
     .rx_hf_sync    (rx_hf_sync),
+`ifdef RELEASE_1_1
+    .rx_code_error (rx_code_error),
+    .burst_mute    (burst_mute),
+`endif
     .dl_iq_data    (mutant_data),
     .dl_iq_valid   (mutant_valid),
     .dl_iq_frame   (mutant_frame),
@@ -55,9 +68,11 @@ module iq_downlink_miter (
   reg sync_since_start_q = 1'b0;
   reg sync_before_q = 1'b0;
   reg sync_before2_q = 1'b0;
+  reg start_before_q = 1'b0;
 
   always @(posedge clk) begin
     parity_q <= ~parity_q;
+    start_before_q <= rx_hf_start;
     sync_before_q <= rx_hf_sync;
     sync_before2_q <= sync_before_q;
     if (rx_hf_start) begin
@@ -88,6 +103,11 @@ module iq_downlink_miter (
       assume ($stable(rx_word_index));
       assume ($stable(rx_hf_start));
       assume ($stable(rx_hf_sync));
+`ifdef RELEASE_1_1
+      // burst_mute is a flop of the alarm unit, on the framer's clock and reset
+      assume ($stable(rx_code_error));
+      assume ($stable(burst_mute));
+`endif
     end
 
     // Both resets are released by synchronisers on clk
@@ -110,6 +130,14 @@ module iq_downlink_miter (
     // cycles
     assume (!(rx_hf_start && sync_since_start_q && rx_hf_sync) || parity_q == start_parity_q);
     assume (!(rx_hf_sync && !sync_before_q && sync_before2_q));
+
+`ifdef RELEASE_1_1
+    // The decode register loads at most every second cycle, so word 0 of a
+    // hyperframe start is still there in the next cycle. Without this, a
+    // load at a start on the wrong phase clears word_error_q one cycle early
+    // and the next word could leave unmuted.
+    assume (!start_before_q || rx_word_index == 4'd0);
+`endif
 
     // Every pin the same
     assert (gold_data == mutant_data);

@@ -2,12 +2,15 @@
 """Sequential equivalence of a surviving RTL mutant against the original module.
 
 Usage: python3 tests/equiv/run_equiv.py CASE [--mutation NAME] [--expect different]
+                                          [--rtl-root DIR]
 
 Each case puts the original module and a copy with one mutation applied into a
 miter whose inputs are constrained as the rest of the chip drives them, and
 asks SymbiYosys for an unbounded proof (abc pdr) that every output of the two
 stays equal from power-up. The survivor itself must be proved equal, and the
 second mutation of each case, which does matter, must show a difference.
+The RTL is read from rtl/ unless the case or --rtl-root names another copy
+(release 1.1's is build/eco/src, written by make eco-src).
 Exit status 0 means the expected verdict, 1 the other one, 2 no verdict (an
 undecided proof or a time-out included).
 """
@@ -30,15 +33,16 @@ def replace_once(text, old, new, where):
     return text.replace(old, new)
 
 
-def renamed(path, old_name, new_name):
-    with open(os.path.join(ROOT, path)) as handle:
+def renamed(source, path, old_name, new_name):
+    with open(os.path.join(source, path)) as handle:
         text = handle.read()
     return replace_once(text, f"module {old_name} ", f"module {new_name} ", path)
 
 
-# Downlink load enable: survivor 24 and a mutation that matters beside it
-def downlink_mutant(mutation):
-    text = renamed("rtl/iq_downlink.sv", "iq_downlink", "iq_downlink_mutant")
+# Downlink load enable: survivor 24 of release 1.0, 25 of release 1.1, and a
+# mutation that matters beside it
+def downlink_mutant(mutation, source):
+    text = renamed(source, "rtl/iq_downlink.sv", "iq_downlink", "iq_downlink_mutant")
     old = "  assign load = dl_iq_clk & ~rx_hf_start;\n"
     new = {
         "survivor": "  assign load = dl_iq_clk & 1'b1;\n",
@@ -48,11 +52,11 @@ def downlink_mutant(mutation):
 
 
 # SPI request synchroniser: survivor 27 and a one-flop synchroniser, which matters
-def request_sync_mutant(mutation):
-    slave = renamed("rtl/spi_slave.sv", "spi_slave", "spi_slave_mutant")
+def request_sync_mutant(mutation, source):
+    slave = renamed(source, "rtl/spi_slave.sv", "spi_slave", "spi_slave_mutant")
     slave = replace_once(slave, "  synchroniser #(\n    .WIDTH (1)\n  ) u_request_sync (\n",
                          "  synchroniser_mutant #(\n    .WIDTH (1)\n  ) u_request_sync (\n", "rtl/spi_slave.sv")
-    sync = renamed("rtl/synchroniser.sv", "synchroniser", "synchroniser_mutant")
+    sync = renamed(source, "rtl/synchroniser.sv", "synchroniser", "synchroniser_mutant")
     old = ("  always_ff @(posedge clk or negedge rst_n) begin\n"
            "    if (!rst_n) begin\n"
            "      stage1_q <= '0;\n"
@@ -96,6 +100,15 @@ CASES = {
         "make": downlink_mutant,
         "mutations": ["survivor", "phase"],
     },
+    "downlink_load_11": {
+        "top": "iq_downlink_miter",
+        "rtl": ["rtl/clock_gate.sv", "rtl/iq_downlink.sv"],
+        "mutants": ["iq_downlink_mutant.sv"],
+        "make": downlink_mutant,
+        "mutations": ["survivor", "phase"],
+        "source": os.path.join("build", "eco", "src"),
+        "defines": ["RELEASE_1_1"],
+    },
     "request_sync": {
         "top": "spi_slave_miter",
         "rtl": ["rtl/synchroniser.sv", "rtl/reset_synchroniser.sv", "rtl/clock_gate.sv",
@@ -114,6 +127,7 @@ def main():
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "equiv"))
     parser.add_argument("--expect", choices=["equal", "different"], default="equal")
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--rtl-root")
     args = parser.parse_args()
 
     case = CASES[args.case]
@@ -123,13 +137,18 @@ def main():
     shutil.rmtree(work, ignore_errors=True)
     os.makedirs(work)
 
-    for name, text in case["make"](args.mutation).items():
+    source = os.path.join(ROOT, args.rtl_root or case.get("source", "."))
+    if not os.path.isdir(os.path.join(source, "rtl")):
+        raise SystemExit(f"{source} holds no rtl/ folder")
+
+    for name, text in case["make"](args.mutation, source).items():
         with open(os.path.join(work, name), "w") as handle:
             handle.write(text)
 
-    rtl = " ".join(os.path.join(ROOT, path) for path in case["rtl"])
+    rtl = " ".join(os.path.join(source, path) for path in case["rtl"])
     mutants = " ".join(os.path.join(work, name) for name in case["mutants"])
     wrapper = os.path.join(HERE, case["top"].replace("_miter", "") + "_miter.sv")
+    defines = "".join(f"-D{name} " for name in case.get("defines", []))
     sby = f"""[options]
 mode prove
 multiclock on
@@ -141,7 +160,7 @@ abc pdr
 [script]
 read_verilog -sv {os.path.join(HERE, "kit_cells.sv")}
 read_slang --ignore-assertions --timescale 1ns/1ps {rtl} {mutants}
-read_verilog -formal -sv {wrapper}
+read_verilog {defines}-formal -sv {wrapper}
 prep -top {case["top"]}
 """
     sby_file = os.path.join(work, "equiv.sby")
@@ -160,8 +179,9 @@ prep -top {case["top"]}
         if match:
             status = match.group(1)
     verdict = {"PASS": "equal", "FAIL": "different"}.get(status)
-    print(f"{args.case} {args.mutation}: {verdict or 'no verdict'} ({status}) after {seconds:.1f} s, "
-          f"expected {args.expect}; log in {work}/sby.log")
+    rtl_folder = os.path.relpath(os.path.join(source, "rtl"), ROOT)
+    print(f"{args.case} {args.mutation} on {rtl_folder}: {verdict or 'no verdict'} ({status}) "
+          f"after {seconds:.1f} s, expected {args.expect}; log in {work}/sby.log")
     if verdict is None:
         print(result.stdout[-3000:])
         return 2
