@@ -146,7 +146,7 @@ ECO_SRC = build/eco/src
 eco-src:
 	rm -rf $(ECO_SRC).new
 	mkdir -p $(ECO_SRC).new
-	cp -r rtl tb $(ECO_SRC).new/
+	cp -r rtl tb design.json $(ECO_SRC).new/
 	cd $(ECO_SRC).new && patch -s -p1 --no-backup-if-mismatch < $(CURDIR)/eco/rtl.patch
 	if [ -s eco/tests.patch ]; then \
 	  cd $(ECO_SRC).new && patch -s -p1 --no-backup-if-mismatch < $(CURDIR)/eco/tests.patch; fi
