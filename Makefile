@@ -10,6 +10,7 @@ CONFIG = signoff/amaryllis.toml
 SIGNOFF_THREADS ?= 8
 
 include flow/flow.mk
+include eco/eco.mk
 
 .PHONY: ci model cases bench xcheck check-function check-early check-floorplan \
         place route signoff own-checks scan-shift capture-sim clock-tree phy-slack phy-isolation views phy-views \
