@@ -72,8 +72,12 @@ def main():
         if result_place != place:
             moved.append(name)
 
-    rerouted = [name for name, routing in result_nets.items()
-                if name in start_nets and start_nets[name] != routing]
+    changed = [name for name, routing in result_nets.items()
+               if name in start_nets and start_nets[name] != routing]
+    # The router's rewrite drops the TAPER mark on some clock pin segments
+    rerouted = [name for name in changed
+                if start_nets[name].replace(" TAPER", "") != result_nets[name].replace(" TAPER", "")]
+    taper_only = len(changed) - len(rerouted)
     new_nets = [name for name in result_nets if name not in start_nets]
 
     if args.added:
@@ -91,6 +95,7 @@ def main():
     print(f"cells moved: {len(moved)} {' '.join(moved[:10])}")
     print(f"nets added: {len(new_nets)}")
     print(f"old nets whose wiring changed: {len(rerouted)}")
+    print(f"old nets that differ only in TAPER marks: {taper_only}")
     for name in sorted(rerouted):
         print(f"  {name}")
 

@@ -9,6 +9,12 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# The global router marks nets for rerouting from the edits it sees, so it starts
+# before the first one. Started after them, it kept release 1.0's guides on changed
+# nets, and the detailed router took them over the SRAMs against the macro grid.
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
 # Start state
 array set masters {}
 foreach inst [$block getInsts] {
@@ -63,6 +69,9 @@ proc add_net { name } {
   return $net
 }
 
+# Gates are named after their output nets with a _gate suffix, since a netlist reader
+# refuses a cell and a net of the same name.
+
 # Moves a flop's D pin behind a new gate and returns the old D net
 proc take_d { flop } {
   set iterm [$flop findITerm D]
@@ -73,6 +82,7 @@ proc take_d { flop } {
 
 set new_cells {}
 set new_flops {}
+array set anchor {}
 
 # Flop outputs of release 1.0 that the change starts from
 set rx_code_error [pin_net [register u_core.u_rx_framer.rx_code_error] Q]
@@ -85,8 +95,8 @@ set code_los [pin_net [register u_core.u_l1_alarms.code_los] Q]
 set word_error [add_net u_core.u_iq_downlink.word_error_q]
 set word_error_keep [add_net eco11_word_error_keep]
 set word_error_next [add_net eco11_word_error_next]
-add_cell sg13g2_nand2b_1 eco11_word_error_keep [list A_N $rx_hf_start B $dl_iq_clk Y $word_error_keep]
-add_cell sg13g2_a21o_1 eco11_word_error_next \
+add_cell sg13g2_nand2b_1 eco11_word_error_keep_gate [list A_N $rx_hf_start B $dl_iq_clk Y $word_error_keep]
+add_cell sg13g2_a21o_1 eco11_word_error_next_gate \
   [list A1 $word_error A2 $word_error_keep B1 $rx_code_error X $word_error_next]
 set flop [add_cell sg13g2_sdfrbpq_1 {u_core.u_iq_downlink.word_error_q$_DFF_PN0_} \
   [list D $word_error_next Q $word_error]]
@@ -96,8 +106,8 @@ lappend new_flops [list $flop [register u_core.u_iq_downlink.phased_q]]
 set burst_mute [add_net u_core.dl_burst_mute]
 set burst_mute_keep [add_net eco11_burst_mute_keep]
 set burst_mute_next [add_net eco11_burst_mute_next]
-add_cell sg13g2_nand2b_1 eco11_burst_mute_keep [list A_N $code_los B $rx_hf_start Y $burst_mute_keep]
-add_cell sg13g2_a21o_1 eco11_burst_mute_next \
+add_cell sg13g2_nand2b_1 eco11_burst_mute_keep_gate [list A_N $code_los B $rx_hf_start Y $burst_mute_keep]
+add_cell sg13g2_a21o_1 eco11_burst_mute_next_gate \
   [list A1 $burst_mute A2 $burst_mute_keep B1 $error_count_4 X $burst_mute_next]
 set flop [add_cell sg13g2_sdfrbpq_1 {u_core.u_l1_alarms.burst_mute$_DFF_PN0_} \
   [list D $burst_mute_next Q $burst_mute]]
@@ -108,12 +118,13 @@ lappend new_flops [list $flop [register {u_core.u_l1_alarms.error_count[4]}]]
 # mute so that neither drives more than eight loads.
 foreach half {0 1} {
   set data_mute($half) [add_net eco11_data_mute_$half]
-  add_cell sg13g2_or2_1 eco11_data_mute_$half [list A $burst_mute B $word_error X $data_mute($half)]
+  add_cell sg13g2_or2_1 eco11_data_mute_${half}_gate [list A $burst_mute B $word_error X $data_mute($half)]
 }
 foreach bit {valid frame} {
   set flop [register u_core.u_iq_downlink.dl_iq_$bit]
   set next [add_net eco11_dl_iq_${bit}_next]
   add_cell sg13g2_nor2b_1 eco11_dl_iq_${bit}_mute [list A $burst_mute B_N [take_d $flop] Y $next]
+  set anchor(eco11_dl_iq_${bit}_mute) $flop
   [$flop findITerm D] connect $next
 }
 for { set bit 0 } { $bit < 16 } { incr bit } {
@@ -121,6 +132,7 @@ for { set bit 0 } { $bit < 16 } { incr bit } {
   set next [add_net "eco11_dl_iq_data_next_$bit"]
   add_cell sg13g2_nor2b_1 eco11_dl_iq_data_mute_$bit \
     [list A $data_mute([expr { $bit / 8 }]) B_N [take_d $flop] Y $next]
+  set anchor(eco11_dl_iq_data_mute_$bit) $flop
   [$flop findITerm D] connect $next
 }
 
@@ -135,17 +147,21 @@ set irq_held [add_net u_core.u_irq_ctrl.irq_n_held_q]
 set irq_change [add_net eco11_irq_n_change]
 set irq_held_next [add_net eco11_irq_n_held_next]
 set irq_hold [add_net eco11_irq_n_hold]
-add_cell sg13g2_mux2_1 eco11_irq_n_hold [list A0 $irq_next_inverted A1 $irq_inverted S $irq_held X $irq_hold]
+add_cell sg13g2_mux2_1 eco11_irq_n_hold_gate [list A0 $irq_next_inverted A1 $irq_inverted S $irq_held X $irq_hold]
 [$irq_flop findITerm D] connect $irq_hold
-add_cell sg13g2_xor2_1 eco11_irq_n_change [list A $irq_next_inverted B $irq_inverted X $irq_change]
-add_cell sg13g2_nor2b_1 eco11_irq_n_held_next [list A $irq_held B_N $irq_change Y $irq_held_next]
+add_cell sg13g2_xor2_1 eco11_irq_n_change_gate [list A $irq_next_inverted B $irq_inverted X $irq_change]
+add_cell sg13g2_nor2b_1 eco11_irq_n_held_next_gate [list A $irq_held B_N $irq_change Y $irq_held_next]
+set anchor(eco11_irq_n_hold_gate) $irq_flop
+set anchor(eco11_irq_n_change_gate) $irq_flop
 set flop [add_cell sg13g2_sdfrbpq_1 {u_core.u_irq_ctrl.irq_n_held_q$_DFF_PN0_} \
   [list D $irq_held_next Q $irq_held]]
 lappend new_flops [list $flop $irq_flop]
 
 # Targets of the new cells
-# Each goes to the mean of the cells it shares a net with, new ones by their own
-# target, found over a few rounds so that gates between new cells settle.
+# A gate in front of an old flop's D pin goes beside that flop, so that the old D net
+# keeps its route. The others go to the mean of the cells they share a net with, new
+# ones by their own target, found over a few rounds so that gates between new cells
+# settle.
 proc centre { inst } {
   set box [$inst getBBox]
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
@@ -153,6 +169,10 @@ proc centre { inst } {
 array set target {}
 for { set round 0 } { $round < 4 } { incr round } {
   foreach inst $new_cells {
+    if { [info exists anchor([$inst getName])] } {
+      set target([$inst getName]) [centre $anchor([$inst getName])]
+      continue
+    }
     set x 0
     set y 0
     set count 0
@@ -462,6 +482,8 @@ proc seat { inst x y } {
   $inst setLocation $left $row_y
   $inst setPlacementStatus PLACED
   set seated([$inst getName]) [$master getName]
+  utl::info FLW 409 [format "%s (%s) at %.2f %.2f um." [$inst getName] [$master getName] \
+    [expr { $left / double($::dbu) }] [expr { $row_y / double($::dbu) }]]
 }
 
 # Cells added since the start that have no seat of their own yet, or that changed
@@ -512,9 +534,6 @@ proc hold_old { value } {
     }
   }
 }
-
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
 
 estimate_parasitics -placement
 foreach corner {slow fast} {
