@@ -36,9 +36,10 @@ eco-flow: | $(FINAL_RESULTS)/6_final.odb
 
 # Timing of a variant in every mode at the three sign-off corners
 # Sign-off scales one extraction's capacitance per corner (C_UNIT 1.12 at slow, 0.88 at
-# fast), and the flow's own extraction gets the same factors here. Three sessions run
-# at a time with two threads each.
+# fast), and the flow's own extraction gets the same factors here. TIMING_JOBS sessions
+# run at a time with two threads each.
 TIMING_VARIANT ?= $(ECO11_VARIANT)
+TIMING_JOBS ?= 3
 TIMING_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/amaryllis/$(TIMING_VARIANT)
 ECO_TIMING = build/eco/timing/$(TIMING_VARIANT)
 .PHONY: eco-timing
@@ -48,14 +49,15 @@ eco-timing:
 	cp $(TIMING_RESULTS)/6_final.spef $(ECO_TIMING)/typ.spef
 	sed '0,/^\*C_UNIT/s/^\*C_UNIT .*/*C_UNIT 0.88 PF/' $(TIMING_RESULTS)/6_final.spef > $(ECO_TIMING)/fast.spef
 	for mode in func shift capture; do for corner in slow typ fast; do echo $$mode $$corner; done; done \
-	  | xargs -P 3 -L 1 sh -c 'MODE=$$0 CORNER=$$1 ODB_FILE=$(TIMING_RESULTS)/6_final.odb \
+	  | xargs -P $(TIMING_JOBS) -L 1 sh -c 'MODE=$$0 CORNER=$$1 ODB_FILE=$(TIMING_RESULTS)/6_final.odb \
 	      SPEF_FILE=$(ECO_TIMING)/$$1.spef openroad -no_init -no_splash -exit -threads 2 eco/eco_timing.tcl \
 	      > $(ECO_TIMING)/$$0_$$1.log 2>&1'
 	grep -h '^slack' $(ECO_TIMING)/*.log | sort | tee $(ECO_TIMING)/slack.txt
 	rm $(ECO_TIMING)/*.spef
 
 # Figures of the change: cells by kind, fill removed, cells moved or resized, nets
-# whose wiring changed, and a picture with the new cells marked
+# whose wiring changed, a picture with the new cells marked, and the worst paths
+# through the new cells (on the flow's extraction, unscaled)
 ECO_REPORT = build/eco/report
 .PHONY: eco-measure
 eco-measure:
@@ -64,3 +66,22 @@ eco-measure:
 	  --added $(ECO_REPORT)/added_cells.txt | tee $(ECO_REPORT)/changes.txt
 	klayout -zz -r eco/eco_image.py -rd layout=$(ECO11_RESULTS)/6_final.def \
 	  -rd cells=$(ECO_REPORT)/added_cells.txt -rd image=build/amaryllis_eco11.png
+	for mode in func shift capture; do for corner in slow typ fast; do echo $$mode $$corner; done; done \
+	  | xargs -P $(TIMING_JOBS) -L 1 sh -c 'MODE=$$0 CORNER=$$1 ECO_CELLS=$(ECO_REPORT)/added_cells.txt \
+	      ODB_FILE=$(ECO11_RESULTS)/6_final.odb SPEF_FILE=$(ECO11_RESULTS)/6_final.spef openroad -no_init -no_splash \
+	      -exit -threads 2 eco/eco_timing.tcl' | grep -h "^new-cell" | sort | tee $(ECO_REPORT)/new_cell_paths.txt
+
+# Scan chains of the ECO's database: the walk from each scan input pad, then the shift
+# simulation through every chain
+.PHONY: eco-scan
+eco-scan:
+	mkdir -p build/eco/scan
+	SCAN_ODB=$(ECO11_RESULTS)/6_final.odb SCAN_NETLIST=build/eco/scan/scan_walk.v \
+	  SCAN_CHAIN_LIST=build/eco/scan/chains.txt openroad -no_init -exit -threads 2 scripts/scan_chains.tcl
+	SCAN_BUILD=$(CURDIR)/build/eco/scan_shift bash scripts/scan_shift.sh $(ECO11_RESULTS)/6_final.odb
+
+# Layout and logic checks of sign-off on the ECO's database
+.PHONY: eco-check
+eco-check:
+	signoff run signoff/amaryllis-eco.toml -j $(ECO_THREADS) --only frozen,equiv,structure,placement,routing,antenna \
+	  --out build/signoff/eco_layout

@@ -37,3 +37,23 @@ if { [info exists ::env(PATHS)] && $::env(PATHS) } {
   report_checks -path_delay max -format full_clock_expanded -fields {fanout cap slew} -digits 3
   report_checks -path_delay min -format full_clock_expanded -fields {fanout cap slew} -digits 3
 }
+
+# Paths through the cells that a change added (ECO_CELLS, one name a line)
+if { [info exists ::env(ECO_CELLS)] } {
+  set file [open $::env(ECO_CELLS)]
+  set names [split [string trim [read $file]] "\n"]
+  close $file
+  set pins [get_pins -of_objects [get_cells $names]]
+  foreach { kind delay } {setup max hold min} {
+    # one path for each path group, of which the worst counts
+    set slack "none"
+    set end ""
+    foreach path [find_timing_paths -path_delay $delay -through $pins] {
+      if { $slack eq "none" || [get_property $path slack] < $slack } {
+        set slack [get_property $path slack]
+        set end [get_full_name [get_property $path endpoint]]
+      }
+    }
+    puts [format "new-cell paths %s %s %s %s %s" $::env(MODE) $corner $kind $slack $end]
+  }
+}
