@@ -182,3 +182,5 @@ eco-bench-base:
 	DESIGN_JSON=$(ECO_BASE)/design.json BENCH_BUILD=$(ECO_BASE)/bench \
 	  bash tests/run_bench.sh $(BASE_RUNS) | tee $(ECO_BASE)/runs.txt || true
 	grep -q "^total [0-9.]* s, \([0-9][0-9]*\) of \1 runs failed$$" $(ECO_BASE)/runs.txt
+
+include eco/eco_signoff.mk

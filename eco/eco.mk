@@ -22,7 +22,7 @@ eco-synth: eco-src
 # flow runs only where its final database is missing.
 ECO11_VARIANT = eco11
 ECO11_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/amaryllis/$(ECO11_VARIANT)
-ECO_PARASITICS ?= build/release10_parasitics
+ECO_PARASITICS ?= build/signoff/amaryllis/parasitics
 .PHONY: eco-flow
 eco-flow: FLOW_THREADS = $(ECO_THREADS)
 eco-flow: | $(FINAL_RESULTS)/6_final.odb

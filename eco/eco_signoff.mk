@@ -3,7 +3,7 @@
 # only where its final files are missing or the content of its inputs (scripts,
 # patches, release 1.0's final database) changed.
 
-ECO11_INPUTS = eco/eco.mk eco/eco_patch.tcl eco/rtl.patch $(FINAL_RESULTS)/6_final.odb
+ECO11_INPUTS = eco/eco_patch.tcl eco/rtl.patch $(FINAL_RESULTS)/6_final.odb
 .PHONY: eco-final eco-signoff eco-own-checks views11
 eco-final: | $(FINAL_FILES)
 	@sum=$$(cat $(ECO11_INPUTS) | md5sum | cut -d' ' -f1); \
@@ -14,7 +14,7 @@ eco-final: | $(FINAL_FILES)
 	fi
 
 eco-signoff: eco-src eco-synth eco-final phy-views
-	signoff run signoff/amaryllis-eco.toml -j $(SIGNOFF_THREADS)
+	signoff run signoff/amaryllis-eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory eco-own-checks
 
 # The own checks of release 1.0, on release 1.1's RTL copy and database

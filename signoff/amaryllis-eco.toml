@@ -22,7 +22,26 @@ start = "$work/results/ihp-sg13g2/amaryllis/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "release 1.1 is a functional ECO on release 1.0's routed chip, whose package, board and pad ring it keeps"
 
-# Size of the patch, from the plan in doc/interface.rst: three flops and about thirty gates
+# Size of the patch, from the plan in eco/eco_patch.tcl: three scan flops and 27 gates
+# in place of fill, no start cell moved, resized or removed. The nets are the 30 new
+# ones, the 37 whose pins change and the neighbours that the detailed router
+# disturbs on the way (335 in the first run on the whole die).
+[[goal]]
+figure = "cells_added"
+max = 30
+
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 400
