@@ -17,7 +17,7 @@ include eco/eco.mk
         equiv-survivors check-level-outputs check-level-outputs-cases clean
 
 # The test command of the README: every check that a landing must pass
-ci: model xcheck check-function place check-early check-floorplan
+ci: model xcheck check-function eco-check-function check-level-outputs-cases place check-early check-floorplan
 
 # Reference model self-test and the directed cases it generates
 model:
@@ -38,6 +38,11 @@ xcheck:
 check-function:
 	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/function
+
+# The same on release 1.1's patched copy
+eco-check-function: eco-src
+	signoff run signoff/amaryllis-eco.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/eco-function
 
 # Synthesis through global placement
 place: flow-place
