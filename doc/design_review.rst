@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before any design work by readers who had only the
 requirements and the plan. Each finding below came with a failing case, and
 the plan was changed before the RTL was written. Rows R1 to R9 are the first
-review, rows S1 to S5 a second reading of the plan. The last column names
+review, rows S1 to S5 a second reading of the plan, and rows E1 to E5 the
+reading of release 1.1's plan before its patch was written. The last column names
 the check that now covers each finding.
 
 .. list-table::
@@ -150,6 +151,66 @@ the check that now covers each finding.
        capture-sim``: one capture pulse on the routed netlist with its
        extracted delays at both corners, every synchroniser source changing
        at capture, compared with a run without delays)
+
+   * - E1
+     - Release 1.1's word mute was first stated by where the line error was.
+       The decoder's running disparity follows the received sub-blocks, so
+       one bad code can flag two codes, the second in the next slot or the
+       control word's time, and a code corrupted into another valid code
+       passes unflagged. A bench written to the first statement would miss
+       both.
+     - high
+     - The rule follows the decoder's flags, with the two-flag case, the
+       valid substitution and an example in :doc:`interface`. The model's
+       decoder keeps its disparity as ``dec_8b10b`` does.
+     - bench run test=codeerr (a disparity flip with its second flag, a
+       valid substitution passing as another value, one error per word at
+       both rates), the model's self-checks (``make model``)
+   * - E2
+     - Existing runs put code errors on the link under sync, so a rule that
+       mutes words changes their outcome. test=slips failed on the 1.1 RTL
+       with four of release 1.0's checks.
+     - high
+     - Every run was counted for code errors under sync (slips 16,085, cw
+       23, the rest none). test=slips is judged under the new rule slot by
+       slot from the decoded line, at both rates and two comma offsets, and
+       test=cw keeps its checks, whose outcome does not change. The header of
+       ``eco/tests.patch`` lists both.
+     - bench runs test=slips and test=cw on the 1.1 copy; test=slips fails
+       on release 1.0's RTL (``make eco-bench-base``)
+   * - E3
+     - Dropping hyperframe sync on a burst of errors would free the comma
+       aligner and the transmit retime, so a false comma in noise would move
+       the transmitted hyperframe.
+     - high
+     - The burst mute gates only the downlink output registers. Sync still
+       falls only at the second missing K28.5, and the alarms, the startup
+       state machine and ``CODE_ERRORS`` are as in release 1.0.
+     - bench run test=codeerr (a K28.5 three bits off the comma offset
+       inside a burst: transmit K28.5 latency 7 throughout, comma offset in
+       ``EB_STATUS`` and sync unchanged)
+   * - E4
+     - With release 1.0's configuration, sign-off's bench, gatesim, rtl,
+       coverage and mutants would judge release 1.0's RTL and bench, not the
+       ECO's.
+     - high
+     - ``signoff/amaryllis-eco.toml`` names its own ``eco/design.json``,
+       whose RTL and bench are the patched copy in ``build/eco/src``, and its
+       ``files.synth`` is that copy synthesised alone.
+     - sign-off of ``amaryllis-eco`` (function checks in ``make ci``, whole
+       run in ``make eco-signoff``, runs/eco1.rst)
+   * - E5
+     - Importing the fan-in cones of a new synthesis would duplicate logic
+       such as the decoder, because a new synthesis shares no net names with
+       release 1.0's below the registers.
+     - medium
+     - The RTL patch enters at register outputs present in both netlists
+       (``rx_code_error``, ``error_count[4]``, ``code_los``,
+       ``rx_hf_start``, ``dl_iq_clk`` and the downlink and interrupt
+       flops). ``eco/eco_patch.tcl`` writes the 30 cells by hand, and
+       sign-off's equivalence proves the result against the resynthesised
+       patched RTL.
+     - sign-off equiv and rtl of ``amaryllis-eco`` (runs/eco1.rst)
 
 Two points were noted without a failing case. Simultaneous switching of the 19
 north outputs into 10 pF with one IOVSS pad on that side was not analysed,
