@@ -18,11 +18,13 @@ eco-signoff: eco-src eco-synth eco-final phy-views
 	$(MAKE) --no-print-directory eco-own-checks
 
 # The own checks of release 1.0, on release 1.1's RTL copy and database
+# The three new flops shift the chains, and 128 candidates of the capture search then
+# leave three write-pointer crossings of the Ethernet queue 2 unmoved; 512 move all 73.
 ECO11_MAKE = $(MAKE) --no-print-directory ECO_VARIANT=$(ECO11_VARIANT)
 eco-own-checks: eco-src
 	XCHECK_BUILD=$(CURDIR)/build/eco/xcheck sh scripts/xcheck.sh $(ECO_SRC)
 	SCAN_BUILD=$(CURDIR)/build/eco/scan $(ECO11_MAKE) scan-shift
-	CAPTURE_BUILD=$(CURDIR)/build/eco/capture $(ECO11_MAKE) capture-sim
+	CAPTURE_BUILD=$(CURDIR)/build/eco/capture CAPTURE_CANDIDATES=512 $(ECO11_MAKE) capture-sim
 	$(ECO11_MAKE) clock-tree phy-slack phy-isolation check-level-outputs check-level-outputs-cases
 	$(MAKE) --no-print-directory eco-equiv-survivors
 	$(PYTHON_EXE) scripts/check_floorplan.py --odb $(ECO11_RESULTS)/6_final.odb
