@@ -982,6 +982,69 @@ above rest on:
 Until the PHY team's own views arrive, every timing figure at the PHY
 boundary rests on these models.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0's routed chip with a functional ECO of 30 cells
+(runs/eco1.rst). Package, pads, pad list, outline and board duties are those
+of release 1.0, and every figure above holds for both releases except where
+this section says otherwise. :doc:`interface` states the new rules by cycle
+and slot.
+
+What the FPGA sees
+~~~~~~~~~~~~~~~~~~
+
+The downlink keeps its slots, its latency and ``dl_iq_clk``. Two things
+change when the received stream carries code errors:
+
+- A word that the decoder flags leaves in its usual slot with
+  ``dl_iq_valid`` 1 and data 0. To the DAC path this is a zero sample, so no
+  marking is needed, and a word corrupted into another valid code still
+  passes with its wrong value.
+- Once 16 codes are flagged in one local-LOS window, ``dl_iq_valid``,
+  ``dl_iq_frame`` and data stay 0 in every slot until a hyperframe start after
+  a window with fewer than 16 flags, and valid words return from W=1 of that
+  hyperframe. The mute can start in the middle of a basic frame, so the FPGA
+  must drop a frame whose valid falls before W=15, and it must accept any
+  number of frames without valid while ``dl_iq_clk`` runs on.
+
+After a far-end rate change the mute normally starts within a few words, and
+the FPGA then sees no valid slot until the chip is in sync on the new stream.
+With random bits on the line, at most 19 words at 1228.8 Mbit/s and 53 at
+614.4 Mbit/s reach the FPGA unmarked before it starts, except with a
+probability below 10\ :sup:`-12` per change. Release 1.0 passed up to about
+7,680 words. Noise that decodes cleanly for longer is not caught by either
+rule, and only the loss of sync at the second missing K28.5 ends it.
+
+What the host sees
+~~~~~~~~~~~~~~~~~~
+
+The mute has no register bit. A burst that mutes the downlink also raises
+local LOS (``L1_STATUS[8]``, ``IRQ_STATUS[1]`` and, if unmasked, ``alarm``)
+at the end of its window, and every flag counts in ``CODE_ERRORS`` and sets
+``IRQ_STATUS[13]`` as before. ``VERSION`` reads the same in both releases.
+``spi_irq_n`` keeps every level for at least two ``clk_core`` cycles, so a
+status bit that is set and cleared in consecutive cycles gives a low pulse of
+16.3 ns instead of 8.1 ns, and the pin may follow a status change one cycle
+later than in release 1.0.
+
+Scan and figures that moved
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three new flops are scan flops on chains 9, 11 and 13, so 12 chains hold
+371 flops and four hold 370, 5,932 in all. The shift is still 371 cycles, and
+the chain order in the hand-off set of release 1.1 replaces release 1.0's.
+The other figures of run ``eco1`` beside those of release 1.0 are in
+runs/eco1.rst. Setup slack is unchanged (+0.274 ns in ``shift`` and
+``capture``, +0.670 ns in ``func``), the worst hold slack moves from
++0.070 ns to +0.073 ns, power from 66.00 mW to 66.05 mW, and the placed cells
+from 33,747 to 33,777.
+
+``make views11`` writes release 1.1's hand-off set into ``build/handoff11``,
+in the same form as release 1.0's below, from the ECO's database in
+``build/flow/results/ihp-sg13g2/amaryllis/eco11/``. ``make views`` still
+writes release 1.0's.
+
 Hand-off
 --------
 

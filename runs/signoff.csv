@@ -17,3 +17,21 @@ amaryllis,setup_slack_ns,0.274326
 amaryllis,synth_cells,24445
 amaryllis,timed_endpoints,43232
 amaryllis,wire_length_um,1.95277e+06
+amaryllis-eco,bench_frame_cycles,32
+amaryllis-eco,bench_hf_iq_latency,9
+amaryllis-eco,bench_hf_tx_latency,7
+amaryllis-eco,bench_iq_words_per_frame,15
+amaryllis-eco,cell_area_um2,705947
+amaryllis-eco,core_area_um2,3.25936e+06
+amaryllis-eco,die_area_um2,6.28284e+06
+amaryllis-eco,excepted_endpoints,2138
+amaryllis-eco,exceptions,41
+amaryllis-eco,hold_slack_ns,0.073306
+amaryllis-eco,max_delays_ns,8
+amaryllis-eco,multicycles,3
+amaryllis-eco,period_ns,8.138
+amaryllis-eco,power_mw,66.0499
+amaryllis-eco,setup_slack_ns,0.274326
+amaryllis-eco,synth_cells,24271
+amaryllis-eco,timed_endpoints,43253
+amaryllis-eco,wire_length_um,1.9586e+06
