@@ -10,7 +10,8 @@ The RTL is frozen at commit ea86c14, after the last changes that the third
 pass called for (runs/flow3.rst). From flow4 on, rtl/ changes only with a
 reason from a report, a review finding or a failing test. runs/signoff.csv
 holds the figures of the last recorded sign-off. Release 1.0 (commit
-bfe537a) is the database of flow6, and its release run is recorded in
+bfe537a) is the database of flow6, and release 1.1 (commit 8a99648) that of
+eco1, a functional ECO on it; both release runs are recorded in
 runs/release.rst.
 
 .. list-table::
@@ -115,3 +116,15 @@ runs/release.rst.
      - clean
      - 33,747, 52.5%
      - runs/flow6.rst
+   * - eco1
+     - clean checkout: ``make signoff`` at a2b5139 (release 1.0 again, same
+       database as flow6), then release 1.1's ECO (eco/rtl.patch,
+       ``eco/eco_patch.tcl``) on its final database, ``make eco-signoff``
+     - 30-cell ECO routed, sealed and filled GDS, whole sign-off, own checks,
+       release run
+     - +0.274 / 0 (shift, capture); +0.670 (func)
+     - +0.073 (fast, shift and capture)
+     - 0
+     - clean
+     - 33,777, 52.5%
+     - runs/eco1.rst

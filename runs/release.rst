@@ -1,5 +1,8 @@
-Release 1.0 sign-off run
-========================
+Release sign-off runs
+=====================
+
+Release 1.0
+-----------
 
 Release 1.0 is commit bfe537a, the routed chip of run flow6 (runs/flow6.rst)
 with its hand-off views and integration notes. The release run was made once,
@@ -32,3 +35,33 @@ the kit's extra DRC rules on a design of this size, as the note says.
 ``make views`` ran on the same clone and commit and wrote the whole hand-off
 set into ``build/handoff``, with the pad list agreeing with
 doc/integration.rst on all 80 leads.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 8a99648, the ECO database of run eco1 (runs/eco1.rst).
+Its release run was made once, on the eco1 clone at that commit, after
+``make eco-signoff`` had built the database and sign-off's parasitics:
+
+.. code-block:: text
+
+   signoff run signoff/amaryllis-eco.toml -j 8 --release --out build/signoff/release11
+
+It took 16 minutes and failed on the same item as release 1.0's:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 165 s
+   FAIL  routing      5 of 6 items passed, 368 s
+   PASS  drc          3 of 3 items passed, 780 s
+         note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL amaryllis-eco (not signed off): 31 passed; failed: routing; not applicable: levels, faults
+
+The verdict is SIGNOFF FAIL, so release 1.1 is not signed off either. Every
+other check passed, the frozen check against release 1.0's database and the
+ECO's size goals among them, and the record check found all 20 figures within
+2% of the rows that eco1's sign-off wrote. The extra DRC rules were left out
+as for release 1.0. ``make views11`` ran on the same clone and commit as part
+of ``make eco-own-checks``.

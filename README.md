@@ -7,7 +7,7 @@ bridges the link's Ethernet channel to RMII and its HDLC channel to an SPI
 host. It is one flat IHP SG13G2 chip at 122.88 MHz in an 80-lead QFN, with
 eight SRAMs, a pad ring and the PHY as a black box whose views are in views/.
 
-![routed chip, run flow6](runs/layout.png)
+![routed chip, release 1.1 (run eco1), with the ECO's 30 cells ringed](runs/eco1_layout.png)
 
 The specification is in doc/ (reStructuredText): doc/specification.rst,
 doc/interface.rst (ports, SPI protocol and registers), doc/design_review.rst
@@ -15,13 +15,70 @@ and doc/integration.rst (package, board, scan test and PHY notes, and the
 hand-off set). runs/ holds the run table and a record of each run that
 decided something.
 
+## Release 1.1
+
+Release 1.1 is commit 8a99648. It is release 1.0's routed chip with a
+functional ECO of 30 cells, made by script on release 1.0's final database
+(runs/eco1.rst). The chip is **not signed off**: sign-off of `amaryllis-eco`
+ends SIGNOFF OPEN with 30 checks passed and routing open on the same `tool:`
+row as release 1.0, and the release run ends SIGNOFF FAIL on that row alone
+(runs/release.rst).
+
+What changed from release 1.0, and why:
+
+- Release 1.0 passed words decoded from noise to the FPGA with valid high,
+  for up to 16,361 cycles after a far-end rate change, so a remote unit would
+  transmit noise. In release 1.1 a word whose code the decoder flags leaves
+  with data 0 in its slot (word mute), and from the 16th flagged code of a
+  local-LOS window the downlink carries no valid word until a hyperframe
+  start after a window with fewer (burst mute). Hyperframe sync, the comma
+  offset, the transmit framer, the startup state machine, `CODE_ERRORS` and
+  the alarms behave as before. doc/interface.rst gives both rules by cycle
+  and slot, doc/integration.rst the FPGA's and the host's side.
+- `spi_irq_n` could fall for a single cycle when a clear of `IRQ_STATUS`
+  landed in the cycle after a set, which breaks the two-cycle settling that
+  the constraints allow the level outputs. Release 1.1 holds it for two
+  cycles after every change. The bench now judges the settling of `alarm`,
+  `spi_irq_n` and `tick_10ms` at the pins in every run, and `make
+  check-level-outputs` walks each pin back to its one flop.
+
+How it is built: eco/rtl.patch and eco/tests.patch apply to a copy of the
+RTL and bench (`make eco-src`, build/eco/src), which eco/design.json names
+for signoff/amaryllis-eco.toml. `eco/eco_patch.tcl` edits release 1.0's
+`6_final.odb` (3 scan flops, 27 gates, no start cell moved, resized or
+removed), and sign-off proves the result equal to the patched RTL
+synthesised alone. After `make signoff`, `make eco-signoff` runs the ECO, its
+whole sign-off and every own check on its database, and `make views11`
+writes its hand-off set into build/handoff11.
+
+Open in release 1.1, and why:
+
+- `amaryllis-eco:routing:top_layer`, the `tool:` row of release 1.0 below.
+- `capture_sdf`: the capture simulation runs without the models' timing
+  checks, as in release 1.0.
+- The bench takes 41 to 46 s of RTL simulation (41.3 s in run eco1), over
+  sign-off's 40 s guide, which sign-off notes.
+- `alarm` follows the PHY's `rx_los` pin through its synchroniser, so a pin
+  that changes more often than every two cycles breaks the settling rule in
+  both releases, and no run drives one.
+- The burst mute has no register bit of its own, the host sees it as local
+  LOS, and `VERSION` reads the same in both releases.
+- Words that decode cleanly from noise are not caught by either rule. With
+  random bits at most 19 words (1228.8 Mbit/s) or 53 (614.4 Mbit/s) pass
+  before the mute except with a probability below 1e-12; without such an
+  assumption only the loss of sync ends them, as in release 1.0.
+- The proof of survivor 25 (`make eco-equiv-survivors`) adds an assumption
+  about the receive framer (no word loads in two consecutive cycles), argued
+  from its RTL and not proved, and the proof holds for functional mode only.
+  Control survivors 101, 105 and 108 stay as in release 1.0.
+
 ## Release 1.0
 
-Release 1.0 is commit bfe537a. The chip is **not signed off**: the last
-whole sign-off ends SIGNOFF OPEN, not SIGNOFF PASS, because one of its items
-stays open, and the release run (`signoff run --release`, which fails on any
-open item) ends SIGNOFF FAIL on that item alone, with 30 checks passed
-(runs/release.rst). What the release holds:
+Release 1.0 is commit bfe537a. The chip is **not signed off**: its whole
+sign-off ended SIGNOFF OPEN with 30 checks passed and routing open on one
+`tool:` row, and the release run (`signoff run --release`, which fails on any
+open item) ends SIGNOFF FAIL on that item alone (runs/release.rst). What the
+release holds:
 
 - the RTL frozen at commit ea86c14, with its bench, model and specification;
 - the routed chip of run `flow6` (runs/flow6.rst), which passes every check
@@ -31,6 +88,20 @@ open item) ends SIGNOFF FAIL on that item alone, with 30 checks passed
   seal ring and fill, LEF, Liberty, netlist, SPEF and SDC per corner and
   mode, PHY views, pad list, scan chain order), described in
   doc/integration.rst.
+
+A clean checkout of commit a2b5139 rebuilt it with `make signoff` alone in
+2 h 21 min on 8 threads (run eco1, first step), with the same database and
+netlist byte for byte and the same sign-off verdict. The time depends on the
+machine: another clean rebuild of the same commit took 3 h 37 min.
+
+Since then the bench has gained the settling check, and test=ulphase ends
+with the clear of `IRQ_STATUS` that makes release 1.0's `spi_irq_n` fall for
+one cycle. That run fails on release 1.0 and stays in as a listed miss
+(`amaryllis:bench:run/test=ulphase` in signoff/pending). Sign-off counts
+coverage and draws mutants only when every run passes, and gate-level
+simulation repeats the run, so those three checks are listed as open for
+release 1.0 too. Release 1.0's configuration at commit 8a99648 ends SIGNOFF
+OPEN with 27 checks passed (run eco1).
 
 Open, and why:
 
@@ -42,89 +113,66 @@ Open, and why:
 - `capture_sdf` (an own row in signoff/pending): Icarus runs none of the
   timing checks of the kit's cell and SRAM models, so the capture simulation
   with routed delays compares captured bits only.
+- test=ulphase and, with it, coverage, mutants and gatesim (above).
 - the PHY is a black box, and every figure at its boundary rests on the
   views in views/.
 
-To rebuild it from a clean checkout, with `build` an empty folder or a link
-to one: `make signoff` (synthesis to the sealed and filled GDS, the ECO, the
-whole sign-off and the own checks, about two hours on 8 threads), then
-`make views`.
+To rebuild both releases from a clean checkout, with `build` an empty folder
+or a link to one: `make signoff` (release 1.0 from synthesis to the sealed
+and filled GDS, the ECO, the whole sign-off and the own checks), `make
+eco-signoff` (release 1.1), then `make views` and `make views11`.
 
 ## Status
 
-The figures below are from run `flow6`: a clean checkout of commit f7f2ba0
-ran `make signoff` alone (runs/flow6.rst), and the capture simulation and
-`make views` ran from commit 1d31ef8 on the same database, since they landed
-after it started. Sign-off ended SIGNOFF OPEN with 30 checks passed and
-routing open on the `tool:` row. The RTL is frozen at commit ea86c14, and
-rtl/ changes only with a reason from a report, a review finding or a failing
-test. The flow gives the same database as run flow5 at its fixed thread
-count.
+The figures below are release 1.1's, from run `eco1` (runs/eco1.rst): a
+clean checkout ran `make signoff` at commit a2b5139, the ECO at e646744, its
+sign-off at f9177f6 and its own checks and release run at 8a99648, with equal
+flow inputs throughout. runs/eco1.rst sets them beside release 1.0's.
 
-| target | limit | measured on flow6 | source | state |
+| target | limit | measured on eco1 (release 1.1) | source | state |
 |---|---|---|---|---|
 | setup, slow corner, extracted, all modes | slack >= 0 at 8.138 ns | +0.274 ns (shift, capture), +0.670 ns (func) | sign-off | met |
-| hold, fast corner, all modes | slack >= 0 | +0.070 ns | sign-off | met |
+| hold, fast corner, all modes | slack >= 0 | +0.073 ns | sign-off | met |
 | PHY receive / transmit windows | 3.6 ns; 3.2 / 0.2 ns | worst slack 0.109 ns (receive hold, fast) | make phy-slack | met |
-| clk_core insertion from the pad | at most 3.5 ns | 3.148 ns | make clock-tree | met |
-| clk_core skew | at most 0.6 ns | 0.439 ns | make clock-tree | met |
+| clk_core insertion from the pad | at most 3.5 ns | 3.152 ns | make clock-tree | met |
+| clk_core skew | at most 0.6 ns | 0.443 ns | make clock-tree | met |
 | core utilisation | 53% | 52.5% | scripts/check_floorplan.py, sign-off placement | met |
 | die area | at most 6,283,000 um2 (locked) | 6,282,843 um2 (2,506.56 um square) | sign-off goals | met |
-| placed cells | about 31,000 | 33,747 (705,489 um2) | sign-off placement | |
+| placed cells | about 31,000 | 33,777 (705,947 um2) | sign-off placement | |
+| ECO size | 30 cells, none moved, resized or removed; 400 nets | 30 cells; 0, 0, 0; 335 nets | sign-off frozen and goals | met |
+| equivalence of the edited database | proved | proved against the patched RTL synthesised alone | sign-off equiv, rtl | met |
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5; bond pads on TopMetal2 | sign-off routing | open (tool row) |
 | PHY keep-out and analog nets | no core shape, pads only | clean | make phy-isolation | met |
 | slew, capacitance, fanout | Liberty and SDC | no miss | sign-off | met |
 | DRC | no marker | clean (extra rules not run) | sign-off | met |
 | LVS | clean | clean | sign-off | met |
-| power | | 66.0 mW, typical, test=workload | sign-off | |
+| power | | 66.05 mW, typical, test=workload | sign-off | |
 | static IR drop | 3% per rail | 0.47% VDD, 0.43% VSS | sign-off | met |
-| bench, gate-level simulation | every run | 11 of 11 on RTL; 22 of 22 on netlists | sign-off | met |
-| coverage | 90% | 98.8% lines, 98.3% branches | sign-off | met |
-| mutants | 85% and 70% | 28 of 30 and 17 of 20; survivors 24 and 27 proved equal | sign-off, make equiv-survivors | met |
+| bench, gate-level simulation | every run | 12 of 12 on RTL; 24 of 24 on netlists | sign-off | met |
+| coverage | 90% | 98.9% lines, 98.4% branches | sign-off | met |
+| mutants | 85% and 70% | 28 of 30 and 17 of 20; survivors 25 and 27 proved equal | sign-off, make eco-equiv-survivors | met |
 | committed PHY views | equal to a fresh build | 5 of 5 | sign-off rebuilt | met |
+| level outputs | one flop, one change in two cycles | 3 of 3 pins; settle check in every run | make check-level-outputs, bench | met |
 | scan shift | every chain | 16 chains of 370 to 371 flops | make scan-shift | met |
-| scan capture with routed delays | no mismatch | 35,574 bits, slow and fast; no timing checks | make capture-sim | met, checks open |
-| pad list | agrees with doc/integration.rst | 80 of 80 leads | make views | met |
+| scan capture with routed delays | no mismatch | 35,592 bits, slow and fast; no timing checks | make capture-sim | met, checks open |
+| pad list | agrees with doc/integration.rst | 80 of 80 leads | make views11 | met |
 | frame_cycles | at most 32 | 32 | test=workload | met |
 | iq_words_per_frame | at least 15 | 15 | test=workload | met |
-| hf_tx_latency | at most 8 cycles | 7 (at every comma offset) | test=workload, test=comma | met |
-| hf_iq_latency | at most 12 cycles | 9 (at every comma offset) | test=workload, test=comma | met |
+| hf_tx_latency | at most 8 cycles | 7 | test=workload, test=comma | met |
+| hf_iq_latency | at most 12 cycles | 9 | test=workload, test=comma | met |
 
 Closed: every unit and macro is in at full size; `ETH_DESC_DEPTH` is 32 from
 the placed counts (runs/sizing.rst); the hyperframe loop takes 7 and 9 cycles
 at 1228.8 Mbit/s and 8 and 9 at 614.4 Mbit/s at every comma offset; the
 specification's open points are settled in doc/interface.rst, the model and
-the bench (downlink words after a far-end rate change, the uplink FIFO
-overflow level, dropped frames and `ETH_LINK_RX`, frame starts in
-`HDLC_TX_WINDOW`, the far end's view of a cut HDLC frame, and test mode); the
-routed chip meets setup and hold in the func, shift and capture modes at
-every corner, the clock insertion and skew targets, 53% utilisation and the
-locked outline, the PHY keep-out, slew and load limits, DRC (density
-included), LVS, power and IR drop; scan shifts through all 16 chains and
-captures the same bits with routed delays as without.
-
-Open:
-- the bond pads on TopMetal2 fail sign-off's signal top-layer rule (the
-  `tool:` row above).
-- the capture simulation runs without the cell models' timing checks
-  (`capture_sdf` above), so SRAM input setup and hold in capture are judged
-  only by sign-off's timing.
-- three control mutants survive within the bar (101 in the HDLC queue's host
-  logic, 105 in the Ethernet link transmit turn, 108 in the L1 word decode),
-  and sign-off lists survivors 24 and 27, which the project proves equal
-  with `make equiv-survivors`; the proof of 24 rests on stated assumptions
-  about the receive framer.
-- sign-off notes eight multicycle or hold-only false paths whose proof it
-  leaves to the project. The downlink hold multicycle has the RTL assertion
-  `dl_load_phase`, and the false paths start at asynchronous pins that reach
-  only synchronisers. The two-cycle settling of `alarm`, `spi_irq_n` and
-  `tick_10ms` has a written reason and no bench assertion.
-- the bench takes 39.8 s of RTL simulation against sign-off's 40 s guide,
-  with no margin left.
-- the PHY is a black box: its layout view holds only pins and fill, and
-  every figure at its boundary rests on the views in views/.
-- sign-off leaves the kit's extra DRC rules out on a design of this size, as
-  at a release.
+the bench; release 1.1's two downlink rules are specified, modelled and
+judged by the bench (test=codeerr and test=slips fail on release 1.0's RTL,
+`make eco-bench-base`); the routed chip of each release meets setup and hold
+in the func, shift and capture modes at every corner, the clock insertion
+and skew targets, 53% utilisation and the locked outline, the PHY keep-out,
+slew and load limits, DRC (density included), LVS, power and IR drop; scan
+shifts through all 16 chains and captures the same bits with routed delays as
+without.
 
 ## Tools
 
@@ -141,16 +189,22 @@ thread counts.
     make ci
 
 This runs the reference model's self-test, the four-state Icarus check,
-`signoff run --only lock,design,bench,coverage,mutants`, the flow from
-synthesis through global placement, `signoff run --early` on the placed
-database, and the floorplan and scan check. `.ci/run` installs what it needs
-and calls it.
+`signoff run --only lock,design,bench,coverage,mutants` for release 1.0 and
+for release 1.1's patched copy, the level-output check on its good and bad
+cases, the flow from synthesis through global placement, `signoff run
+--early` on the placed database, and the floorplan and scan check. `.ci/run`
+installs what it needs and calls it.
 
 Other targets: `make bench` (the chip bench alone), `make place`, `make route`,
 `make flow-final` (route, ECO, sealed and filled GDS), `make signoff` (all of
 that, the whole sign-off and the own checks), `make own-checks` (four-state
 check, scan shift, scan capture with routed delays, clock tree, PHY slack and
-isolation, the survivors' equivalence proofs and the floorplan check),
-`make phy-views` (a fresh copy of the PHY's views in build/views) and
+isolation, level outputs, the survivors' equivalence proofs and the floorplan
+check), `make phy-views` (a fresh copy of the PHY's views in build/views) and
 `make views` (the hand-off set in build/handoff, with the pad list held to
-doc/integration.rst).
+doc/integration.rst). For release 1.1: `make eco-src` and `make eco-bench`
+(the patched copy and its bench), `make eco-bench-base` (the new tests on
+release 1.0's RTL, which must fail), `make eco-synth`, `make eco-final` (the
+ECO on release 1.0's final database), `make eco-signoff`, `make
+eco-own-checks`, `make eco-measure` (size of the patch, paths through its
+cells and the picture) and `make views11`.
