@@ -34,7 +34,9 @@ in turn on 8 threads (the ECO's flow on 6):
    signed off again (``signoff run signoff/amaryllis.toml``): SIGNOFF OPEN
    with 27 checks passed, open on bench, gatesim, coverage and mutants because
    test=ulphase now fails on release 1.0 as listed in signoff/pending, and on
-   its routing ``tool:`` row.
+   its routing ``tool:`` row. ``make views`` still wrote release 1.0's whole
+   hand-off set there (pad list 80 of 80), and ``make check-level-outputs``
+   found each of release 1.0's three level outputs driven by one flop.
 
 The flow's inputs are equal at all four commits.
 
