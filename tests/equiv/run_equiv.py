@@ -51,6 +51,21 @@ def downlink_mutant(mutation, source):
     return {"iq_downlink_mutant.sv": replace_once(text, old, new, "rtl/iq_downlink.sv")}
 
 
+# Receive chain behind the framer's outputs, as built, and with the elastic
+# buffer reading every cycle at 614.4 Mbit/s, which lets the decode register
+# load in consecutive cycles
+def framer_chain(mutation, source):
+    if mutation == "as_built":
+        return {}
+    with open(os.path.join(source, "rtl/rx_elastic_buffer.sv")) as handle:
+        text = handle.read()
+    old = "  assign read_enable = running_q & (rate_wide_q | read_phase_q);\n"
+    new = {
+        "read_every_cycle": "  assign read_enable = running_q;\n",
+    }[mutation]
+    return {"rx_elastic_buffer.sv": replace_once(text, old, new, "rtl/rx_elastic_buffer.sv")}
+
+
 # SPI request synchroniser: survivor 27 and a one-flop synchroniser, which matters
 def request_sync_mutant(mutation, source):
     slave = renamed(source, "rtl/spi_slave.sv", "spi_slave", "spi_slave_mutant")
@@ -96,24 +111,31 @@ CASES = {
     "downlink_load": {
         "top": "iq_downlink_miter",
         "rtl": ["rtl/clock_gate.sv", "rtl/iq_downlink.sv"],
-        "mutants": ["iq_downlink_mutant.sv"],
         "make": downlink_mutant,
         "mutations": ["survivor", "phase"],
     },
     "downlink_load_11": {
         "top": "iq_downlink_miter",
         "rtl": ["rtl/clock_gate.sv", "rtl/iq_downlink.sv"],
-        "mutants": ["iq_downlink_mutant.sv"],
         "make": downlink_mutant,
         "mutations": ["survivor", "phase"],
         "source": os.path.join("build", "eco", "src"),
         "defines": ["RELEASE_1_1"],
     },
+    "framer_outputs": {
+        "top": "rx_framer_outputs",
+        "rtl": ["rtl/clock_mux.sv", "rtl/clock_gate.sv", "rtl/reset_synchroniser.sv",
+                "rtl/synchroniser.sv", "rtl/clock_reset.sv", "rtl/rx_elastic_buffer.sv",
+                "rtl/rx_comma_align.sv", "rtl/dec_8b10b.sv", "rtl/rx_framer.sv",
+                "rtl/l1_alarms.sv"],
+        "make": framer_chain,
+        "mutations": ["as_built", "read_every_cycle"],
+        "source": os.path.join("build", "eco", "src"),
+    },
     "request_sync": {
         "top": "spi_slave_miter",
         "rtl": ["rtl/synchroniser.sv", "rtl/reset_synchroniser.sv", "rtl/clock_gate.sv",
                 "rtl/clock_mux.sv", "rtl/spi_slave.sv"],
-        "mutants": ["synchroniser_mutant.sv", "spi_slave_mutant.sv"],
         "make": request_sync_mutant,
         "mutations": ["survivor", "one_flop"],
     },
@@ -123,7 +145,7 @@ CASES = {
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("case", choices=sorted(CASES))
-    parser.add_argument("--mutation", default="survivor")
+    parser.add_argument("--mutation")
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "equiv"))
     parser.add_argument("--expect", choices=["equal", "different"], default="equal")
     parser.add_argument("--timeout", type=int, default=3600)
@@ -131,6 +153,7 @@ def main():
     args = parser.parse_args()
 
     case = CASES[args.case]
+    args.mutation = args.mutation or case["mutations"][0]
     if args.mutation not in case["mutations"]:
         raise SystemExit(f"{args.case} has the mutations {', '.join(case['mutations'])}")
     work = os.path.join(os.path.abspath(args.out), f"{args.case}_{args.mutation}")
@@ -141,13 +164,16 @@ def main():
     if not os.path.isdir(os.path.join(source, "rtl")):
         raise SystemExit(f"{source} holds no rtl/ folder")
 
-    for name, text in case["make"](args.mutation, source).items():
+    written = case["make"](args.mutation, source)
+    for name, text in written.items():
         with open(os.path.join(work, name), "w") as handle:
             handle.write(text)
 
-    rtl = " ".join(os.path.join(source, path) for path in case["rtl"])
-    mutants = " ".join(os.path.join(work, name) for name in case["mutants"])
-    wrapper = os.path.join(HERE, case["top"].replace("_miter", "") + "_miter.sv")
+    # A written file of the same name as an RTL file stands in for it
+    rtl = " ".join(os.path.join(source, path) for path in case["rtl"]
+                   if os.path.basename(path) not in written)
+    mutants = " ".join(os.path.join(work, name) for name in written)
+    wrapper = os.path.join(HERE, case["top"] + ".sv")
     defines = "".join(f"-D{name} " for name in case.get("defines", []))
     sby = f"""[options]
 mode prove
