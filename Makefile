@@ -161,11 +161,14 @@ eco-src:
 	rm -rf $(ECO_SRC).new
 
 # Release 1.1's survivors on its RTL copy: 25 in the downlink load enable, whose
-# load also clears word_error_q, and 27 in the unchanged SPI request synchroniser
+# load also clears word_error_q, and 27 in the unchanged SPI request synchroniser.
+# framer_outputs proves on the receive chain what the first miter assumes.
 ECO_EQUIV = build/eco/equiv
 eco-equiv-survivors: eco-src
 	python3 tests/equiv/run_equiv.py downlink_load_11 --out $(ECO_EQUIV)
 	python3 tests/equiv/run_equiv.py downlink_load_11 --mutation phase --expect different --out $(ECO_EQUIV)
+	python3 tests/equiv/run_equiv.py framer_outputs --out $(ECO_EQUIV)
+	python3 tests/equiv/run_equiv.py framer_outputs --mutation read_every_cycle --expect different --out $(ECO_EQUIV)
 	python3 tests/equiv/run_equiv.py request_sync --rtl-root $(ECO_SRC) --out $(ECO_EQUIV)
 	python3 tests/equiv/run_equiv.py request_sync --rtl-root $(ECO_SRC) --mutation one_flop --expect different \
 	  --out $(ECO_EQUIV)

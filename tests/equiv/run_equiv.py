@@ -11,6 +11,11 @@ stays equal from power-up. The survivor itself must be proved equal, and the
 second mutation of each case, which does matter, must show a difference.
 The RTL is read from rtl/ unless the case or --rtl-root names another copy
 (release 1.1's is build/eco/src, written by make eco-src).
+The framer_outputs case is no miter. It proves on release 1.1's receive chain,
+from the PHY and reset pins to the framer and the alarm unit, the properties
+that the downlink miter assumes of the framer's outputs, so "equal" there means
+that every assertion holds. Its mutation reads the elastic buffer every cycle
+at 614.4 Mbit/s and must fail.
 Exit status 0 means the expected verdict, 1 the other one, 2 no verdict (an
 undecided proof or a time-out included).
 """
