@@ -67,9 +67,16 @@ Open in release 1.1, and why:
   random bits at most 19 words (1228.8 Mbit/s) or 53 (614.4 Mbit/s) pass
   before the mute except with a probability below 1e-12; without such an
   assumption only the loss of sync ends them, as in release 1.0.
-- The proof of survivor 25 (`make eco-equiv-survivors`) adds an assumption
-  about the receive framer (no word loads in two consecutive cycles), argued
-  from its RTL and not proved, and the proof holds for functional mode only.
+- The proof of survivor 25 (`make eco-equiv-survivors`) assumes how the
+  receive framer's outputs behave. Since commit 70778bb the case
+  `framer_outputs` proves each of those assumptions on release 1.1's receive
+  chain, from the PHY and reset pins through the elastic buffer, aligner,
+  decoder, framer and alarm unit (abc pdr, 3.7 s), and a buffer that reads
+  every cycle at 614.4 Mbit/s fails it. Both proofs hold with `test_mode` and
+  `scan_en` low only. With `scan_en` high the decode register loads every
+  cycle, so the miter's assumption fails there (argued from the RTL, not
+  run). The failing mutation trips a lemma on the buffer's cadence, not the
+  load assertion itself, which needs sync and over 8,192 cycles.
   Control survivors 101, 105 and 108 stay as in release 1.0.
 
 ## Release 1.0
