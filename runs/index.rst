@@ -128,3 +128,13 @@ runs/release.rst.
      - clean
      - 33,777, 52.5%
      - runs/eco1.rst
+   * - retry10, retry11
+     - checkout of c4d90a1: ``make flow-final``, then ``make eco-final``
+     - both releases' final databases, sign-off routing (and frozen for 1.1)
+       only
+     - not run
+     - not run
+     - 0
+     - routing clean but for the ``tool:`` row
+     - not run
+     - runs/retry.rst

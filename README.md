@@ -53,7 +53,8 @@ writes its hand-off set into build/handoff11.
 
 Open in release 1.1, and why:
 
-- `amaryllis-eco:routing:top_layer`, the `tool:` row of release 1.0 below.
+- `amaryllis-eco:routing:top_layer`, the `tool:` row of release 1.0 below,
+  tried again in run retry11 with the same result.
 - `capture_sdf`: the capture simulation runs without the models' timing
   checks, as in release 1.0.
 - The bench takes 41 to 46 s of RTL simulation (41.3 s in run eco1), over
@@ -113,10 +114,12 @@ OPEN with 27 checks passed (run eco1).
 Open, and why:
 
 - `amaryllis:routing:top_layer` (a `tool:` row in signoff/pending): the 64
-  port nets end on their bond pads, whose only pin is on TopMetal2, and
-  sign-off counts that pin as signal wiring above Metal5. The routed signal
-  wires stay on Metal2 to Metal5, which scripts/check_floorplan.py checks in
-  its place.
+  chip ports have their pins on their bond pads' TopMetal2 openings, and
+  sign-off counts those pins as signal nets above Metal5. The same check
+  measures no signal wire on TopMetal1 or TopMetal2, and
+  scripts/check_floorplan.py checks the routed layers in its place. Runs
+  retry10 and retry11 (runs/retry.rst) rebuilt both releases at commit
+  c4d90a1 and ran the check again with the same result.
 - `capture_sdf` (an own row in signoff/pending): Icarus runs none of the
   timing checks of the kit's cell and SRAM models, so the capture simulation
   with routed delays compares captured bits only.
