@@ -296,7 +296,7 @@ def main():
 
     cells = delay_cells(sessions)
     lines = [f"Repair report of {args.odb}",
-             f"parasitics: {first['session'][0][3]} (per session scaled as stated in its output)",
+             f"parasitics ({MODES[0]}, {CORNERS[0]}): {first['session'][0][3]}",
              f"reference netlist: {args.reference}", ""]
     rows = [[f"{mode} {corner}", *sessions[(mode, corner)]["worst"][0][1::2], f"{times[(mode, corner)]:.0f}"]
             for mode in MODES for corner in CORNERS]
