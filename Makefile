@@ -192,3 +192,4 @@ eco-bench-base:
 	grep -q "^total [0-9.]* s, \([0-9][0-9]*\) of \1 runs failed$$" $(ECO_BASE)/runs.txt
 
 include eco/eco_signoff.mk
+include r12/r12.mk

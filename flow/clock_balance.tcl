@@ -77,6 +77,9 @@ foreach cell [get_cells -quiet clkbuf_leaf_*_clk_core_trunk_*] {
 utl::info FLW 203 "[llength $branches] clk_core branches: clock gates and register leaves."
 
 set balance_window 0.45
+if { [info exists ::env(CLOCK_BALANCE_WINDOW)] } {
+  set balance_window $::env(CLOCK_BALANCE_WINDOW)
+}
 for { set round 0 } { $round < 8 } { incr round } {
   estimate_parasitics -placement
   # the path iterators below read arrivals that only a report brings up to date

@@ -2,22 +2,24 @@
 
 FLOW_THREADS ?= 8
 FLOW_WORK ?= build/flow
+FLOW_CONFIG ?= flow/config.mk
+FLOW_RTL ?= rtl
 FLOW_VARIANT ?= base
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/amaryllis/$(FLOW_VARIANT)
 # The platform's own GDS_ALLOW_EMPTY would override the design's, and some subcells of
 # the kit's SRAMs are empty in its GDS, so the list is given on the command line.
 ALLOW_EMPTY = RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
+  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
   NUM_CORES=$(FLOW_THREADS) FLOW_VARIANT=$(FLOW_VARIANT) GDS_ALLOW_EMPTY='$(ALLOW_EMPTY)'
 
-.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-route flow-final flow-eco flow-gds flow-image flow-clean flow-sources
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-eco flow-gds flow-image flow-clean flow-sources
 
 # Copy of the RTL that changes only where the content does (no timestamps kept)
 # and the PHY's layout view
 flow-sources:
 	mkdir -p $(FLOW_WORK)/src/rtl $(FLOW_WORK)/views
-	rsync -rc --delete rtl/ $(FLOW_WORK)/src/rtl/
+	rsync -rc --delete $(FLOW_RTL)/ $(FLOW_WORK)/src/rtl/
 	cd views && $(PYTHON_EXE) serdes_phy_gds.py $(CURDIR)/$(FLOW_WORK)/views/serdes_phy.new.gds
 	cmp -s $(FLOW_WORK)/views/serdes_phy.new.gds $(FLOW_WORK)/views/serdes_phy.gds \
 	  || mv $(FLOW_WORK)/views/serdes_phy.new.gds $(FLOW_WORK)/views/serdes_phy.gds
@@ -34,6 +36,9 @@ flow-floorplan: flow-sources
 
 flow-cts: flow-sources
 	$(FLOW_MAKE) cts
+
+flow-grt: flow-sources
+	$(FLOW_MAKE) grt
 
 flow-route: flow-sources
 	$(FLOW_MAKE) route
@@ -68,9 +73,10 @@ flow-eco:
 # kit's filler then fills what is left, TopMetal1 and TopMetal2 included.
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
-DIE_SIZE := $(shell awk '$$1 == "DIE_SIZE" { print $$3 }' flow/config.mk)
+# The seal ring spans the die outline of the final DEF.
 flow-gds:
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) \
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py \
+	  $$(awk '$$1 == "UNITS" { unit = $$4 } $$1 == "DIEAREA" { print "-rd width=" ($$7 - $$3) / unit, "-rd height=" ($$8 - $$4) / unit; exit }' $(FINAL_RESULTS)/6_final.def) \
 	  -rd input=$(FINAL_RESULTS)/6_1_merged.gds -rd output=$(FINAL_RESULTS)/6_1_sealed.gds
 	klayout -zz -r flow/gds_fill.py -rd input=$(FINAL_RESULTS)/6_1_sealed.gds \
 	  -rd output=$(FINAL_RESULTS)/6_1_activ.gds

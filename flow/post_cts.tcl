@@ -57,6 +57,9 @@ utl::info FLW 201 "$moved clock sinks moved from branch nets to leaf nets."
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 source $::env(CLOCK_BALANCE_TCL)
+if { [info exists ::env(TEST_CLOCK_TCL)] } {
+  source $::env(TEST_CLOCK_TCL)
+}
 estimate_parasitics -placement
 repair_timing_helper
 

@@ -40,11 +40,15 @@ TOP_SIGNAL_LAYER = "Metal5"
 BUFFER = re.compile(r"sg13g2_(buf|dlygate)")
 
 
-def read_settings(path):
-    settings = {}
+def read_settings(path, settings=None):
+    settings = {} if settings is None else settings
     pattern = re.compile(r"^(?:export\s+)?(\w+)\s*(\?=|:=|=)\s*(.*?)\s*$")
     with open(path) as handle:
         for line in handle:
+            included = re.match(r"^include\s.*?([\w.]+\.mk)\s*$", line)
+            if included:
+                read_settings(os.path.join(os.path.dirname(path), included.group(1)), settings)
+                continue
             match = pattern.match(line)
             if match and not line.lstrip().startswith("#"):
                 name, operator, value = match.groups()

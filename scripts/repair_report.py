@@ -229,6 +229,22 @@ def clock_section(sessions):
     return lines
 
 
+def test_clock_misses(sessions):
+    """Shift and capture at the slow corner, over every register from the clk_core pad"""
+    misses = []
+    for mode in MODES:
+        if mode == "func":
+            continue
+        trees = {fields[0]: fields[1:] for fields in sessions[(mode, "slow")]["tree"]}
+        low = min(float(trees[tree][2]) for tree in TREES)
+        high = max(float(trees[tree][3]) for tree in TREES)
+        if high > INSERTION_LIMIT:
+            misses.append(f"{mode} insertion {high:.3f} ns over {INSERTION_LIMIT}")
+        if high - low > SPREAD_LIMIT:
+            misses.append(f"{mode} spread {high - low:.3f} ns over {SPREAD_LIMIT}")
+    return misses
+
+
 def write_csv(path, cells):
     with open(path, "w", newline="") as stream:
         writer = csv.writer(stream)
@@ -261,6 +277,8 @@ def main():
     parser.add_argument("--merge-only", action="store_true", help="merge the session files already in --out")
     parser.add_argument("--excerpt", type=Path, help="short summary, headed by this command line")
     parser.add_argument("--append", action="store_true", help="append the excerpt to its file")
+    parser.add_argument("--check-test-clocks", action="store_true",
+                        help="fail when the test modes' clock insertion or spread is over its limit")
     args = parser.parse_args()
     for path in (args.odb, args.reference, args.spef):
         if path is not None and not path.is_file():
@@ -327,6 +345,14 @@ def main():
     write_csv(args.out / "delay_cells.csv", cells)
     print("\n".join(lines))
     print(f"written {report} and {args.out / 'delay_cells.csv'}")
+    if args.check_test_clocks:
+        misses = test_clock_misses(sessions)
+        for miss in misses:
+            print(f"FAIL test clocks: {miss}")
+        if misses:
+            return 1
+        print("test clocks PASS: insertion and spread within their limits in shift and capture")
+    return 0
 
 
 if __name__ == "__main__":

@@ -192,21 +192,3 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = []
 stage = "layout"
 reason = "scan flops, their chains and the scan output muxes are added by the flow after synthesis"
-
-# Supplies
-# The core supplies enter only at their pads. The pad ring carries them to the straps
-# that join it to the core ring: for VDD those in the two pads beside each VDD pad, for
-# VSS those in the VSS pads. The points follow the 2,506.56 um outline.
-
-[power]
-mode = "func"
-sources.VDD = [
-  ["TopMetal2", 300.0, 1547.995], ["TopMetal2", 300.0, 1731.995],
-  ["TopMetal2", 300.0, 535.995], ["TopMetal2", 300.0, 719.995],
-  ["TopMetal2", 2206.56, 1547.995], ["TopMetal2", 2206.56, 1731.995],
-  ["TopMetal2", 2206.56, 1179.995], ["TopMetal2", 2206.56, 1363.995],
-]
-sources.VSS = [
-  ["TopMetal2", 310.0, 1574.655], ["TopMetal2", 310.0, 562.655],
-  ["TopMetal2", 2196.56, 1574.655], ["TopMetal2", 2196.56, 1206.655],
-]

@@ -21,3 +21,21 @@ gds = "$work/results/ihp-sg13g2/amaryllis/$variant/6_final.gds"
 [[fault]]
 patch = "tests/faults/alarm_single_cycle.patch"
 fails = "bench:run/test=ulfull"
+
+# Supplies
+# The core supplies enter only at their pads. The pad ring carries them to the straps
+# that join it to the core ring: for VDD those in the two pads beside each VDD pad, for
+# VSS those in the VSS pads. The points follow the 2,506.56 um outline.
+
+[power]
+mode = "func"
+sources.VDD = [
+  ["TopMetal2", 300.0, 1547.995], ["TopMetal2", 300.0, 1731.995],
+  ["TopMetal2", 300.0, 535.995], ["TopMetal2", 300.0, 719.995],
+  ["TopMetal2", 2206.56, 1547.995], ["TopMetal2", 2206.56, 1731.995],
+  ["TopMetal2", 2206.56, 1179.995], ["TopMetal2", 2206.56, 1363.995],
+]
+sources.VSS = [
+  ["TopMetal2", 310.0, 1574.655], ["TopMetal2", 310.0, 562.655],
+  ["TopMetal2", 2196.56, 1574.655], ["TopMetal2", 2196.56, 1206.655],
+]

@@ -1,0 +1,82 @@
+# Release 1.2: release 1.1's RTL through the whole flow on its own outline
+
+R12_THREADS ?= 8
+R12_WORK = build/r12/flow
+R12_VARS = FLOW_WORK=$(R12_WORK) FLOW_CONFIG=flow/config_r12.mk FLOW_RTL=$(ECO_SRC)/rtl \
+  FLOW_THREADS=$(R12_THREADS)
+R12_RESULTS = $(R12_WORK)/results/ihp-sg13g2/amaryllis
+
+.PHONY: r12-place r12-cts r12-grt r12-final
+r12-place r12-cts r12-grt r12-final: r12-%: eco-src
+	$(MAKE) --no-print-directory flow-$* $(R12_VARS)
+
+# Supply source points of the IR-drop check
+# scripts/power_sources.tcl derives them from a routed database. On release 1.0's
+# chip they must equal the points typed in signoff/amaryllis.toml, and release 1.2's
+# generated file must equal a fresh derivation from its own chip.
+.PHONY: power-sources r12-power
+power-sources:
+	mkdir -p build/power
+	ODB_FILE=$(FINAL_RESULTS)/6_final.odb POWER_TOML=build/power/r10.toml \
+	  openroad -no_init -exit -threads 1 scripts/power_sources.tcl
+	$(PYTHON_EXE) scripts/same_power.py build/power/r10.toml signoff/amaryllis.toml
+
+r12-power:
+	mkdir -p build/power
+	ODB_FILE=$(R12_RESULTS)/eco/6_final.odb POWER_TOML=build/power/r12.toml \
+	  openroad -no_init -exit -threads 1 scripts/power_sources.tcl
+	$(PYTHON_EXE) scripts/same_power.py build/power/r12.toml signoff/amaryllis-r12.power.toml
+
+# Final database, sign-off and own checks
+# The flow runs again only where the final files are missing or the content of the
+# RTL copy, the constraints or the flow's scripts and settings changed.
+R12_INPUTS = $(ECO_SRC)/rtl/*.sv constraints/*.sdc flow/*.mk flow/*.tcl flow/*.py views/serdes_phy*
+.PHONY: r12-build r12-signoff r12-own-checks views12
+r12-build: eco-src
+	@sum=$$(cat $(R12_INPUTS) | md5sum | cut -d' ' -f1); \
+	if [ -f $(R12_RESULTS)/eco/6_final.gds ] && [ "$$(cat $(R12_RESULTS)/eco/inputs.md5 2>/dev/null)" = "$$sum" ]; then \
+	  echo "release 1.2 database up to date ($$sum)"; \
+	else \
+	  $(MAKE) --no-print-directory r12-final && echo "$$sum" > $(R12_RESULTS)/eco/inputs.md5; \
+	fi
+
+r12-signoff: eco-src r12-build phy-views
+	signoff run signoff/amaryllis-r12.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory r12-own-checks
+
+# The own checks on release 1.2's RTL copy and database
+R12_MAKE = $(MAKE) --no-print-directory $(R12_VARS)
+r12-own-checks: eco-src
+	XCHECK_BUILD=$(CURDIR)/build/r12/xcheck sh scripts/xcheck.sh $(ECO_SRC)
+	SCAN_BUILD=$(CURDIR)/build/r12/scan $(R12_MAKE) scan-shift
+	CAPTURE_BUILD=$(CURDIR)/build/r12/capture CAPTURE_CANDIDATES=512 $(R12_MAKE) capture-sim
+	$(R12_MAKE) clock-tree phy-slack phy-isolation check-level-outputs check-level-outputs-cases
+	$(MAKE) --no-print-directory eco-equiv-survivors
+	$(PYTHON_EXE) scripts/check_floorplan.py --odb $(R12_RESULTS)/eco/6_final.odb --config flow/config_r12.mk
+	$(MAKE) --no-print-directory r12-power views12
+
+# Hand-off set of release 1.2 in build/handoff12
+views12: r12-build
+	$(R12_MAKE) views HANDOFF=build/handoff12
+
+# Repair cells, delay-cell classes and test-mode clock arrivals
+# repair-report measures release 1.1's chip and release 1.0 after the clock tree, the
+# baseline of runs/r12_baseline.rst; r12-repair-report measures release 1.2 at
+# R12_STAGE (4_cts on the placement estimate, or the final chip with its extraction).
+REPAIR_REPORT = build/repair
+R12_STAGE ?= final
+.PHONY: repair-report r12-repair-report
+repair-report:
+	$(PYTHON_EXE) scripts/repair_report.py --odb $(ECO11_RESULTS)/6_final.odb --spef $(ECO11_RESULTS)/6_final.spef \
+	  --reference $(FLOW_RESULTS)/1_2_yosys.v --out $(REPAIR_REPORT)/eco11 --excerpt runs/r12_baseline.txt
+	$(PYTHON_EXE) scripts/repair_report.py --odb $(FLOW_RESULTS)/4_cts.odb --reference $(FLOW_RESULTS)/1_2_yosys.v \
+	  --out $(REPAIR_REPORT)/cts --excerpt runs/r12_baseline.txt --append
+
+r12-repair-report:
+	if [ "$(R12_STAGE)" = final ]; then \
+	  $(PYTHON_EXE) scripts/repair_report.py --odb $(R12_RESULTS)/eco/6_final.odb --spef $(R12_RESULTS)/eco/6_final.spef \
+	    --reference $(R12_RESULTS)/base/1_2_yosys.v --out $(REPAIR_REPORT)/r12_final; \
+	else \
+	  $(PYTHON_EXE) scripts/repair_report.py --odb $(R12_RESULTS)/base/$(R12_STAGE).odb \
+	    --reference $(R12_RESULTS)/base/1_2_yosys.v --out $(REPAIR_REPORT)/r12_$(R12_STAGE); \
+	fi
