@@ -6,15 +6,18 @@
 # Buffers go in front of each gate or leaf buffer whose registers see clk_core more than
 # 0.45 ns before the latest register, one round at a time, until none is that early.
 
+# With CLOCK_BALANCE_EARLY set, arrivals are the early ones at the fast corner, where
+# hold is checked, rather than the late ones at the slow corner.
 proc clock_rise_arrival { pin } {
+  set early [info exists ::env(CLOCK_BALANCE_EARLY)]
   set vertex [lindex [sta::Pin_vertices $pin] 0]
-  set iterator [$vertex path_iterator rise max]
+  set iterator [$vertex path_iterator rise [expr { $early ? "min" : "max" }]]
   set latest ""
   while { [$iterator has_next] } {
     set path [$iterator next]
     if { [regexp {clk_core \^ \(clock} [$path tag]] } {
       set arrival [sta::time_sta_ui [$path arrival]]
-      if { $latest eq "" || $arrival > $latest } {
+      if { $latest eq "" || ($early ? $arrival < $latest : $arrival > $latest) } {
         set latest $arrival
       }
     }
@@ -84,6 +87,9 @@ for { set round 0 } { $round < 8 } { incr round } {
   estimate_parasitics -placement
   # the path iterators below read arrivals that only a report brings up to date
   report_worst_slack -max
+  if { [info exists ::env(CLOCK_BALANCE_EARLY)] } {
+    report_worst_slack -min
+  }
   set latest 0.0
   set earliest {}
   foreach branch $branches {

@@ -60,6 +60,9 @@ source $::env(CLOCK_BALANCE_TCL)
 if { [info exists ::env(TEST_CLOCK_TCL)] } {
   source $::env(TEST_CLOCK_TCL)
 }
+if { [info exists ::env(SCAN_RESTITCH_TCL)] } {
+  source $::env(SCAN_RESTITCH_TCL)
+}
 estimate_parasitics -placement
 repair_timing_helper
 

@@ -51,6 +51,7 @@ proc test_tree_span { pins } {
 proc test_timing_update {} {
   estimate_parasitics -placement
   report_worst_slack -max
+  report_worst_slack -min
 }
 
 set block [ord::get_db_block]
