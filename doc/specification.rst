@@ -888,6 +888,22 @@ which would leave 0.07% of utilization in hand, while the routed area moved by
 Utilization counts the placed standard-cell area plus the SRAM and PHY area
 over the core area.
 
+Release 1.2 builds release 1.1's RTL again from synthesis and sets its own
+outline by the same rule. Run r12a, with the test clocks balanced (`Clock
+tree`_) on release 1.1's outline, held 703,456 um2 of standard cells after
+global routing, and the routed-database ECO adds about 3,500 um2, so at 53%
+the core must hold
+
+  (707,000 + 1,005,414) / 0.53 = 3,231,000 um2, a square of 1,797.5 um.
+
+With the two insets the die must be at least 2,496.4 um, and the next
+multiple of 3.36 um is 2,496.48 um. One more step of 3.36 um leaves room for
+about 6,400 um2 more cells at 53%, more than the 4,800 um2 by which the cell
+area after the tree moved between three attempts on one placement that
+differ only in how the tree was balanced (runs/r12.rst). The die is that one
+step larger, 2,499.84 um square (6.249 mm2), with a core of 1,800.96 um. The
+chain order of release 1.2 (`Test`_) came later and only removes cells.
+
 Placement
 ~~~~~~~~~
 
@@ -1013,6 +1029,20 @@ Two repairs follow the tree (``flow/post_cts.tcl`` and
   0.45 ns before the latest register, round after round until none is that
   early.
 
+In shift and capture the domain trees hang on ``clk_core`` behind their test
+clock muxes. The tree builder takes each mux's ``clk_core`` input for an
+ordinary leaf, which put the RMII registers 0.92 ns and the uplink registers
+0.43 ns after clk_core's own in release 1.1 (slow corner, means), so every
+crossing into those domains and every chain hop onto them needed hold delay.
+From release 1.2, ``flow/test_clock_balance.tcl`` first balances each domain
+tree's clock gates and leaf buffers as above, then moves each mux's
+``clk_core`` input to the trunk or tree net whose latency, plus the domain
+tree's own depth, puts the domain's latest register level with clk_core's
+latest, and adds ``sg13g2_buf_2`` cells in front of the mux for the rest. The
+functional clocks pass the muxes' other input, so their trees and port
+budgets do not change. The RMII mux, for example, is fed from the trunk net
+before the last trunk buffer.
+
 The falling-edge ``spi_miso`` flop is placed beside the SPI transmit register
 rather than by its pad, so the SPI tree reaches it as an ordinary leaf. Its
 pad path then has half of the 50 ns ``spi_sclk`` period.
@@ -1077,6 +1107,19 @@ between 10 ns and 20 ns after each ``clk_core`` edge and strobes the outputs
 under `Levels and names`_. With ``scan_en`` low the logic runs as in
 operation on ``clk_core``, which the chip testbench uses to exercise the test
 clock muxes (:doc:`interface`, test mode).
+
+The chains are stitched by location during placement, in 16 strips from
+south to north. Once the clock tree exists, release 1.2 orders each chain
+again (``flow/scan_restitch.tcl``). A chain keeps its flops, its first flop
+and its output mux, and each synchroniser keeps its two stages together, but
+within bands of 120 um along the strip the flops are taken leaf by leaf,
+latest leaf first. A hop inside a band then goes onto an earlier leaf or
+stays on its own, and needs no hold delay in shift. Only the hops between
+bands can still land on a later leaf.
+
+Since the tester changes ``scan_en`` no earlier than 10 ns after a
+``clk_core`` edge, the implementation constraints of release 1.2 give it that
+earliest change, and no hold repair reaches the ``scan_en`` tree.
 
 Verification
 ------------

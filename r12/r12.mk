@@ -80,3 +80,8 @@ r12-repair-report:
 	  $(PYTHON_EXE) scripts/repair_report.py --odb $(R12_RESULTS)/base/$(R12_STAGE).odb \
 	    --reference $(R12_RESULTS)/base/1_2_yosys.v --out $(REPAIR_REPORT)/r12_$(R12_STAGE); \
 	fi
+
+# The targets of the area recovery, release 1.2's final chip against release 1.1's
+.PHONY: r12-targets
+r12-targets:
+	python3 scripts/r12_targets.py $(REPAIR_REPORT)/eco11/repair_report.txt $(REPAIR_REPORT)/r12_final/repair_report.txt
