@@ -5,7 +5,8 @@ The plan was reviewed before any design work by readers who had only the
 requirements and the plan. Each finding below came with a failing case, and
 the plan was changed before the RTL was written. Rows R1 to R9 are the first
 review, rows S1 to S5 a second reading of the plan, and rows E1 to E5 the
-reading of release 1.1's plan before its patch was written. The last column names
+reading of release 1.1's plan before its patch was written, and rows T1 to T4
+the reading of release 1.2's implementation plan after its first attempts. The last column names
 the check that now covers each finding.
 
 .. list-table::
@@ -211,6 +212,46 @@ the check that now covers each finding.
        sign-off's equivalence proves the result against the resynthesised
        patched RTL.
      - sign-off equiv and rtl of ``amaryllis-eco`` (runs/eco1.rst)
+   * - T1
+     - The outline was derived from a square core, but the core's height is
+       a whole number of rows, so 2,499.84 um gives a core of 1,800.96 x
+       1,795.50 um with only 1,400 um2 in hand at 53% for the area of run
+       r12a, less than the 4,800 um2 spread between attempts.
+     - medium
+     - The specification derives the outline from the row-snapped core. The
+       die stays at 2,499.84 um because the chain order, decided after the
+       outline, took about 8,900 um2 of delay cells off the same placement.
+     - ``scripts/check_floorplan.py`` on the routed chip (utilization,
+       runs/r12.rst)
+   * - T2
+     - The plan said the functional clocks keep their trees, but the domain
+       trees' branch buffers sit in the functional trees (164 ``buf_2`` in
+       the RMII tree, whose registers moved from 2.25 to 2.85 ns to 2.86 to
+       3.21 ns) and each tap loads a clk_core net (clk_core's latest register
+       0.08 ns later after its own balancing).
+     - medium
+     - The specification says so, and the port budgets, clk_core's insertion
+       and skew and the PHY windows are judged again on the routed chip.
+     - sign-off timing and ports of ``amaryllis-r12``, ``make clock-tree``
+       and ``make phy-slack`` on release 1.2's database
+   * - T3
+     - The plan said a hop inside a band needs no hold delay, but 96 of 5,759
+       such hops kept a delay cell, through synchroniser pairs, one arrival
+       read per leaf and an order set at the slow corner.
+     - low
+     - The specification gives the counts. Ordering on the fast corner's
+       arrival is left for a later release.
+     - ``scripts/repair_report.py`` (delay cells by class)
+   * - T4
+     - The test-clock taps line the domains up at the slow corner only. At
+       the fast corner the RMII registers ended 0.13 ns after clk_core's
+       latest, against 0.04 ns before it at the slow corner.
+     - low
+     - The specification states the corner. Hold at the fast corner is
+       judged by sign-off in ``shift`` and ``capture``, and the fast corner's
+       offsets are reported.
+     - ``scripts/repair_report.py`` (clock arrival at both corners),
+       sign-off hold of ``amaryllis-r12``
 
 Two points were noted without a failing case. Simultaneous switching of the 19
 north outputs into 10 pF with one IOVSS pad on that side was not analysed,

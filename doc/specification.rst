@@ -897,12 +897,16 @@ the core must hold
   (707,000 + 1,005,414) / 0.53 = 3,231,000 um2, a square of 1,797.5 um.
 
 With the two insets the die must be at least 2,496.4 um, and the next
-multiple of 3.36 um is 2,496.48 um. One more step of 3.36 um leaves room for
-about 6,400 um2 more cells at 53%, more than the 4,800 um2 by which the cell
-area after the tree moved between three attempts on one placement that
-differ only in how the tree was balanced (runs/r12.rst). The die is that one
-step larger, 2,499.84 um square (6.249 mm2), with a core of 1,800.96 um. The
-chain order of release 1.2 (`Test`_) came later and only removes cells.
+multiple of 3.36 um is 2,496.48 um. The core's height is a whole number of
+3.78 um rows from y = 351.54 um, though, so both 2,496.48 and 2,499.84 um end
+their rows at 2,147.04 um, 475 rows or 1,795.50 um. On 2,499.84 um the core
+is 1,800.96 x 1,795.50 um (3.234 mm2), which holds 1,713,800 um2 at 53%, only
+1,400 um2 more than the figure above. That is less than the 4,800 um2 by which
+the cell area after the tree moved between three attempts on one placement
+that differ only in how the tree was balanced (runs/r12.rst), but the chain
+order of release 1.2 (`Test`_) came after this outline was set and took
+about 8,900 um2 of delay cells off the same placement, so the die was left at
+2,499.84 um square (6.249 mm2). The routed utilization is in runs/r12.rst.
 
 Placement
 ~~~~~~~~~
@@ -1038,10 +1042,22 @@ From release 1.2, ``flow/test_clock_balance.tcl`` first balances each domain
 tree's clock gates and leaf buffers as above, then moves each mux's
 ``clk_core`` input to the trunk or tree net whose latency, plus the domain
 tree's own depth, puts the domain's latest register level with clk_core's
-latest, and adds ``sg13g2_buf_2`` cells in front of the mux for the rest. The
-functional clocks pass the muxes' other input, so their trees and port
-budgets do not change. The RMII mux, for example, is fed from the trunk net
-before the last trunk buffer.
+latest, and adds ``sg13g2_buf_2`` cells in front of the mux for the rest.
+Both steps are judged on the slow corner's late arrivals. The functional
+clocks pass the muxes' other input, but they do see the change. The branch
+buffers of a domain tree sit in its functional tree too (82 early RMII
+branches got two each in the first attempt, which moved the functional
+``rmii_ref_clk`` registers from 2.25 to 2.85 ns to 2.86 to 3.21 ns at the
+slow corner), and each tap loads a ``clk_core`` trunk or tree net, which
+moved clk_core's latest register by about 0.08 ns after its own balancing.
+The port budgets and clk_core's insertion and skew are therefore judged again
+by sign-off and ``make clock-tree`` on the routed chip. The RMII mux, for
+example, is fed from a trunk net a few buffers before the tree's root. At the
+fast corner, where hold is checked, the domains are lined up less well (the
+RMII registers ended 0.13 ns after clk_core's latest in the first attempt,
+against 0.04 ns before it at the slow corner), because the buffers in front
+of a mux lose about half their delay from the slow to the fast corner and
+the tree's long wires do not.
 
 The falling-edge ``spi_miso`` flop is placed beside the SPI transmit register
 rather than by its pad, so the SPI tree reaches it as an ordinary leaf. Its
@@ -1114,8 +1130,12 @@ again (``flow/scan_restitch.tcl``). A chain keeps its flops, its first flop
 and its output mux, and each synchroniser keeps its two stages together, but
 within bands of 120 um along the strip the flops are taken leaf by leaf,
 latest leaf first. A hop inside a band then goes onto an earlier leaf or
-stays on its own, and needs no hold delay in shift. Only the hops between
-bands can still land on a later leaf.
+stays on its own, and mostly needs no hold delay in shift. Some still do,
+since a synchroniser's second stage follows its first onto whatever leaf it
+hangs on, each leaf's arrival is read from one of its flops, and the order is
+set at the slow corner while hold is checked at the fast one (96 of 5,759
+hops inside a band kept a delay cell in the first attempt, against 63 of the
+157 hops between bands).
 
 Since the tester changes ``scan_en`` no earlier than 10 ns after a
 ``clk_core`` edge, the implementation constraints of release 1.2 give it that

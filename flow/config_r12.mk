@@ -13,7 +13,7 @@ export SDC_FILE = $(CONSTRAINTS_DIR)/amaryllis_flow_r12.sdc
 # Clock tree
 export TEST_CLOCK_TCL = $(PROJECT_DIR)/flow/test_clock_balance.tcl
 # Each chain is taken leaf by leaf, latest first, within bands of 120 um along its
-# strip, which left 373 hold buffers after the tree against 870 in stitched order
-# (run r12 attempts).
+# strip, which left 373 delay cells after the tree against 916 in stitched order on
+# one placement (runs/r12.rst).
 export SCAN_RESTITCH_TCL = $(PROJECT_DIR)/flow/scan_restitch.tcl
 export SCAN_BAND = 120
