@@ -17,7 +17,9 @@ include eco/eco.mk
         equiv-survivors check-level-outputs check-level-outputs-cases clean
 
 # The test command of the README: every check that a landing must pass
-ci: model xcheck check-function eco-check-function check-level-outputs-cases place check-early check-floorplan
+# The flow part runs release 1.2's flow through global placement.
+ci: model xcheck check-function eco-check-function check-level-outputs-cases r12-place r12-check-early \
+    r12-check-floorplan
 
 # Reference model self-test and the directed cases it generates
 model:

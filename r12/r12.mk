@@ -85,3 +85,12 @@ r12-repair-report:
 .PHONY: r12-targets
 r12-targets:
 	python3 scripts/r12_targets.py $(REPAIR_REPORT)/eco11/repair_report.txt $(REPAIR_REPORT)/r12_final/repair_report.txt
+
+# Constraints, taps, floorplan and scan targets on release 1.2's placed database
+.PHONY: r12-check-early r12-check-floorplan
+r12-check-early:
+	signoff run signoff/amaryllis-r12.toml -j $(SIGNOFF_THREADS) --early $(R12_RESULTS)/base/3_place.odb \
+	  --out build/signoff/r12-early
+
+r12-check-floorplan:
+	$(PYTHON_EXE) scripts/check_floorplan.py --odb $(R12_RESULTS)/base/3_place.odb --config flow/config_r12.mk
