@@ -17,3 +17,9 @@ export TEST_CLOCK_TCL = $(PROJECT_DIR)/flow/test_clock_balance.tcl
 # one placement (runs/r12.rst).
 export SCAN_RESTITCH_TCL = $(PROJECT_DIR)/flow/scan_restitch.tcl
 export SCAN_BAND = 120
+
+# Routed-database ECO
+# The test clock taps were set on the placement estimate, and the routed domain trees
+# came out up to 0.29 ns late (run r12e), so the ECO takes buffers out in front of
+# the late muxes first.
+export TEST_CLOCK_TRIM_TCL = $(PROJECT_DIR)/flow/test_clock_trim.tcl

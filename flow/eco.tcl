@@ -38,6 +38,9 @@ foreach net [$block getNets] {
 }
 
 # Repairs
+if { [info exists ::env(TEST_CLOCK_TRIM_TCL)] } {
+  source $::env(TEST_CLOCK_TRIM_TCL)
+}
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental

@@ -1,0 +1,171 @@
+Runs r12a to r12e: release 1.2, area recovery
+=============================================
+
+Release 1.1 carries 75,836 um2 of repair cells (runs/r12_baseline.rst), and
+the largest part of it, 40,285 um2 in 2,467 hold delay cells, sits on paths
+that only the test modes time: 700 cells on crossings into a domain tree,
+609 on chain hops between trees and most of the rest on scan inputs inside
+one tree. Release 1.2 builds release 1.1's RTL (the copy that ``make
+eco-src`` patches) from synthesis with ``flow/config_r12.mk`` and
+``r12/r12.mk``, and each change below was judged on the database after the
+clock tree and its hold repair with ``scripts/repair_report.py``, on the
+placement estimate.
+
+Test clocks
+-----------
+
+In shift and capture the domain trees see ``clk_core`` through their test
+clock muxes, whose ``clk_core`` inputs the tree builder took for ordinary
+leaves. The RMII registers then saw ``clk_core`` 0.92 ns after clk_core's
+own (mean, slow corner, release 1.1), the uplink ones 0.43 ns after, and the
+flow padded every forward crossing and chain hop for it.
+``flow/test_clock_balance.tcl`` now balances each domain tree's branches as
+``flow/clock_balance.tcl`` does for ``clk_core``, then moves each mux's
+``clk_core`` input to the trunk or tree net whose latency lines the domain's
+latest register up with clk_core's latest, and adds ``sg13g2_buf_2`` cells in
+front of the mux for the rest. The functional clocks pass the muxes' other
+input and keep their trees.
+
+.. code-block:: text
+
+   [INFO FLW-0212] clk_rmii round 0: registers 4.629 to 5.076 ns against clk_core's latest 3.750, offset +1.326 ns, mux input at 2.691 ns.
+   [INFO FLW-0213] clk_rmii: mux clk_core input moved to clk_core_trunk_net_5.
+   [INFO FLW-0212] clk_rmii round 6: registers 3.376 to 3.823 ns against clk_core's latest 3.805, offset +0.018 ns, mux input at 1.552 ns.
+
+The flow's SDC also gave ``scan_en`` an input delay of 0 ns against the
+propagated ``clk_core``. ``constraints/amaryllis_flow_r12.sdc`` gives it the
+tester's earliest change, 10 ns after the edge, and asks it to settle within
+one functional period. The baseline shows no delay cell on a ``scan_en``
+path, so this changes the constraint rather than the cell count.
+
+Attempts
+--------
+
+Each row is one database after the clock tree and the post-CTS hold repair
+(margin 0.1 ns), measured by ``scripts/repair_report.py`` on the placement
+estimate. The runs on the 2,496.48 um outline share one placement (r12c's),
+so they differ only in the clock-tree step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - outline (um)
+     - change
+     - delay cells
+     - repair cells (um2)
+   * - release 1.0, 4_cts
+     - 2,506.56
+     - none (baseline)
+     - 1,805
+     - 63,519
+   * - r12b
+     - 2,479.68
+     - test clocks balanced, ``scan_en`` timing
+     - 982
+     - 50,039
+   * - r12c
+     - 2,496.48
+     - as r12b, every branch within 0.2 ns instead of 0.45 ns
+     - 1,382
+     - 56,490
+   * - slow45
+     - 2,496.48
+     - as r12b
+     - 916
+     - 48,880
+   * - fast45
+     - 2,496.48
+     - as r12b, branches balanced on the fast corner's early arrival
+     - 1,035
+     - 50,823
+   * - fast30
+     - 2,496.48
+     - as fast45 with a 0.3 ns window
+     - 971
+     - 49,778
+   * - restitch
+     - 2,496.48
+     - as slow45, chains taken leaf by leaf (``flow/scan_restitch.tcl``)
+     - 373
+     - 40,013
+
+Balancing the test clocks removed almost all crossing cells (570 after the
+tree in release 1.0, 25 in slow45), but the cells at scan inputs inside one
+tree stayed (540 in release 1.0, 529 in slow45). A tighter window made
+things worse: the balance buffers are small cells with small loads, whose
+delay falls by about half from the slow to the fast corner while the wire
+delay of the tree's long branches does not, so branches balanced at the slow
+corner came apart at the fast one, where hold is checked (r12c: a launch
+flop behind eight balance buffers at 1.647 ns, its chain neighbour at
+2.072 ns, fast corner). Balancing on the fast corner's arrivals did not help
+either. The cause is the chain order: the chains were stitched by location
+before the tree existed, so neighbours in a chain hang on different leaves,
+and a hop onto a later leaf needs delay. ``flow/scan_restitch.tcl`` walks
+each chain after the tree and, within bands of 120 um along its strip, takes
+the flops leaf by leaf with the latest leaf first, so a hop inside a band
+goes onto an earlier leaf or stays on its own. The delay cells at scan inputs
+fell from 529 to 103, and all delay cells from 916 to 373.
+
+The rest of the repair area is buffering. 4,424 ``sg13g2_buf_1`` cells
+(32,850 um2) come from global placement's timing-driven repair, mostly
+trees on high-fanout nets under the Liberty fanout limit of 8: 1,022 on
+``scan_en`` and 880 on the four domain resets. Removing them and repairing
+again on r12's placement inserted 4,929 buffers with no slew or load margin
+and 5,006 with the flow's 30%, so the margins are not the cause, and the
+count stands until the high-fanout nets get trees of their own.
+
+Release candidate (r12e)
+------------------------
+
+The candidate was built from an empty flow folder with ``make r12-build``
+(8 threads) on the 2,499.84 um outline, with the test clocks balanced, the
+``scan_en`` timing and the chains ordered by leaf. Its post-CTS database
+carried 333 delay cells, global routing's repair added 49 and the
+routed-database ECO 10. Detailed routing ended with no violation and
+2,018,859 um of wire (release 1.1: 1,952,772 um), the ordered chains costing
+about 3%.
+
+``scripts/repair_report.py`` on its final database (``r12_final``, with the
+flow's extraction scaled as sign-off scales it) gave 471 delay cells
+(7,691 um2) and 43,404 um2 of repair cells, against 2,467 and 75,836 um2 in
+release 1.1. The test modes, though, came out over their limits at the slow
+corner: every domain tree ended 0.15 to 0.29 ns after clk_core's latest
+register, for an insertion of 3.710 ns (limit 3.5) and a spread of 0.647 ns
+(limit 0.6) over every register from the ``clk_core`` pad.
+
+.. code-block:: text
+
+   shift, slow corner
+   tree     clock  regs  earliest  latest   mean  d earliest  d latest  d mean
+   core  clk_core  3312     3.063   3.422  3.269      +0.000    +0.000  +0.000
+   rx    clk_core   187     3.697   3.710  3.704      +0.634    +0.287  +0.435
+   ul    clk_core   595     3.319   3.569  3.358      +0.256    +0.147  +0.089
+   rmii  clk_core  1716     3.320   3.637  3.490      +0.257    +0.215  +0.221
+   spi   clk_core   122     3.325   3.677  3.417      +0.263    +0.255  +0.148
+
+The taps are set on the placement estimate, and the long tap wires and
+branch buffers came out slower once routed. ``flow/test_clock_trim.tcl`` now
+runs first in the routed-database ECO (``flow/eco.tcl``). With the extracted
+parasitics it takes the buffers in front of a late domain's mux out one at
+a time, while the domain stays no more than half a buffer ahead of
+clk_core's latest register. It took 8 buffers out (RMII 2, rx 3, SPI 2,
+uplink 1), and the ECO routed 147 nets again.
+
+.. code-block:: text
+
+   [INFO FLW-0312] clk_rx: offset +0.293 ns, buffer test_delay_clk_rx_716592 of 0.106 ns in front of its mux.
+   [INFO FLW-0312] clk_rx: offset +0.082 ns, buffer test_delay_clk_rx_516590 of 0.107 ns in front of its mux.
+   [INFO FLW-0311] clk_spi: offset +0.038 ns, no buffer left in front of its mux.
+   [INFO FLW-0311] clk_ul: offset +0.059 ns, no buffer left in front of its mux.
+   [INFO FLW-0313] 8 test clock buffers taken out.
+
+Sign-off of the candidate before the trim passed every check that it reached
+(lock, design, size, structure, equiv, crossings, antenna, placement,
+coverage, bench, parasitics, electrical, slack and corners) and failed
+routing on its ``tool:`` row alone, and was stopped there, since the trim
+changes the database. Its own checks passed the four-state check and the
+scan shift through all 16 reordered chains; the capture simulation failed,
+because the search's 512 candidates left the RMII sent toggle's crossing
+(``u_rmii_mac.sent_toggle_q``) without a source change in the chosen
+patterns, and release 1.2's own checks now search 1,024.
