@@ -1045,6 +1045,35 @@ in the same form as release 1.0's below, from the ECO's database in
 ``build/flow/results/ihp-sg13g2/amaryllis/eco11/``. ``make views`` still
 writes release 1.0's.
 
+Release 1.2
+-----------
+
+Release 1.2 has release 1.1's function, pads, pad order and board duties. It
+is built again from synthesis on a smaller outline to recover area
+(runs/r12.rst), so the die, the bond-pad positions on two sides and the scan
+chain order change.
+
+- The die is 2,499.84 um square (6.249 mm2), seal ring included, against
+  2,506.56 um. The core is 1,800.96 x 1,795.50 um.
+- The pads keep their 92 um pitch and their place along each side, counted
+  from the south-west corner. The east pads and their bond pads move 7 um
+  west and the north ones 7 um south (``alarm``'s bond pad spans x 2,359 to
+  2,429 um against 2,366 to 2,436 um), and the west and south ones stay.
+- Chain ``n`` still runs from ``ul_iq_data[n]`` to ``dl_iq_data[n]`` with
+  370 or 371 flops, but the flops in each chain are in a new order: the flow
+  takes them clock leaf by clock leaf after the clock tree, so that a shift
+  hop seldom needs hold delay. ``make views12`` writes release 1.2's order
+  into ``build/handoff12/amaryllis_chip_scan_chains.txt``, and that list
+  replaces release 1.1's.
+- In the test modes every register clocked from the ``clk_core`` pad now
+  sees the clock within the insertion and spread limits of the pad (the
+  domain trees had been up to 1.15 ns late in release 1.1), which the scan
+  patterns' timing can rely on.
+
+``make r12-build`` builds the chip into ``build/r12/flow`` and ``make
+views12`` writes the hand-off set into ``build/handoff12``, in the same form
+as release 1.0's below.
+
 Hand-off
 --------
 

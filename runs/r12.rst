@@ -169,3 +169,68 @@ scan shift through all 16 reordered chains; the capture simulation failed,
 because the search's 512 candidates left the RMII sent toggle's crossing
 (``u_rmii_mac.sent_toggle_q``) without a source change in the chosen
 patterns, and release 1.2's own checks now search 1,024.
+
+Release 1.2 (r12e with the trim)
+--------------------------------
+
+The trim was run on r12e's routed database as the ECO of the committed flow
+would run it, and its result became release 1.2's final database
+(``build/r12/flow/results/ihp-sg13g2/amaryllis/eco``, the untrimmed one kept
+beside it as ``eco_r12e``). ``scripts/repair_report.py`` on it
+(runs/r12_final.txt) and ``scripts/r12_targets.py`` against release 1.1's
+baseline give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (eco1)
+     - release 1.2
+     - target
+   * - repair cells
+     - 7,090 (75,836 um2)
+     - 5,145 (44,172 um2)
+     - at most half (37,918 um2): missed
+   * - hold delay cells
+     - 2,467 (40,285 um2)
+     - 518 (8,459 um2)
+     - counted and explained below
+   * - repair buffers
+     - 4,608 (35,359 um2)
+     - 4,617 (35,552 um2)
+     - 
+   * - placed standard cells
+     - 33,777 (705,947 um2)
+     - 32,315 (678,112 um2)
+     - near 31,000
+   * - test modes, every register from the ``clk_core`` pad, slow corner
+     - insertion 4.367 ns, spread 1.585 ns
+     - insertion 3.458 ns, spread 0.393 ns
+     - at most 3.5 and 0.6 ns: met
+   * - test modes, fast corner
+     - RMII latest register 0.63 ns after clk_core's, spread 0.826 ns
+     - every domain's latest register within 0.04 ns of clk_core's, spread
+       0.205 ns
+     - reported
+   * - wire length
+     - 1,952,772 um
+     - 2,018,859 um (before the trim)
+     - 
+
+Of the 518 delay cells, 60 sit on crossings between a domain and clk_core in
+the test modes (31 into a domain, 29 out of one), 79 on chain hops between
+trees and 248 more on scan inputs within one tree. Those 387 cells exist only
+for ``shift`` and ``capture``, since no functional mode times their paths. The remaining hops that need delay are those between
+bands and those where a leaf's order was set on a flop that is not its
+latest. 38 cells follow the RMII, uplink and PHY receive inputs, as in
+release 1.1, and 93 guard functional hold within one tree.
+
+The repair area misses its target because the buffers did not move: 4,444 of
+them (32,971 um2) are the fanout trees that global placement builds on
+``scan_en``, the four domain resets and other nets with more than 8 loads,
+under the Liberty fanout limit of 8. Repairing r12's placement again without
+them gave 4,929 buffers with no margin and 5,006 with the flow's 30% (above),
+so neither the slew and load margins nor the hold work can recover that
+area. Trees built by location for those nets, with 8 loads a leaf, would need
+about 630 buffers on ``scan_en`` instead of 1,022. That is the next attempt
+and is not made in this release.
