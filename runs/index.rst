@@ -138,3 +138,34 @@ runs/release.rst.
      - routing clean but for the ``tool:`` row
      - not run
      - runs/retry.rst
+   * - r12a, r12b, r12c
+     - release 1.1's RTL from synthesis with the test clocks balanced and the
+       ``scan_en`` timing, on 2,506.56, 2,479.68 and 2,496.48 um (r12c with a
+       0.2 ns balance window)
+     - global route (r12a, r12c), clock tree (r12b)
+     - not recorded
+     - not recorded
+     - 0 (r12a, r12c)
+     - not run
+     - 34,018 (r12a), 34,694 (r12c) after global route
+     - runs/r12.rst
+   * - slow45, fast45, fast30, restitch
+     - r12c's placement with other clock-tree steps
+     - clock tree and its hold repair
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - 916, 1,035, 971 and 373 delay cells
+     - runs/r12.rst
+   * - r12e
+     - clean flow folder, ``make r12-build`` (test clocks, ``scan_en``, chains
+       by leaf, 2,499.84 um), then the trim in the routed-database ECO
+     - sealed and filled GDS, whole sign-off, own checks
+     - +0.153 / 0 (shift, capture); +0.694 (func)
+     - +0.051 (fast, all modes)
+     - 0
+     - clean
+     - 32,315, 52.1%
+     - runs/r12.rst
+

@@ -234,3 +234,63 @@ so neither the slew and load margins nor the hold work can recover that
 area. Trees built by location for those nets, with 8 loads a leaf, would need
 about 630 buffers on ``scan_en`` instead of 1,022. That is the next attempt
 and is not made in this release.
+
+Sign-off and own checks
+-----------------------
+
+``signoff run signoff/amaryllis-r12.toml -j 8 --record`` on the final
+database ended SIGNOFF OPEN with 29 checks passed and routing open on its
+``tool:`` row alone (the 64 port pins on the bond pads' TopMetal2), and wrote
+release 1.2's rows of runs/signoff.csv.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (eco1)
+     - release 1.2 (r12e)
+   * - setup, slow: ``shift``, ``capture``; ``func``
+     - +0.274, +0.274; +0.670 ns
+     - +0.153, +0.153; +0.694 ns
+   * - hold, fast, all modes
+     - +0.073 ns
+     - +0.051 ns
+   * - die, core utilisation
+     - 6,282,843 um2, 52.5%
+     - 6,249,200 um2, 52.06%
+   * - power, typical, test=workload; clock tree
+     - 66.05 mW; 18.58 mW
+     - 67.66 mW; 20.28 mW
+   * - static IR drop
+     - 0.47% VDD, 0.43% VSS
+     - 0.57% (worst rail)
+   * - mutants, coverage
+     - 28 of 30 and 17 of 20; 98.9% and 98.4%
+     - 93.3% and 85%; 98.9% and 98.4%
+   * - wire length
+     - 1,958,600 um
+     - 2,020,098 um
+
+Release 1.1's clock-tree power comes from a run of its configuration with
+``--only power`` (``build/signoff/eco-power``), which gave its recorded
+66.05 mW again. The power check passes, but release 1.2 draws 1.61 mW more
+than release 1.1, its clock tree 1.70 mW more and the rest 0.09 mW less.
+The branch balancing placed 1,033 ``sg13g2_buf_2`` against 493 in release
+1.1 on its own placement, and the RMII test tree has 142 more.
+
+Own checks (``make r12-own-checks``): the four-state check, the scan shift
+through all 16 chains in their new order, the capture simulation with routed
+delays (1,024 candidates, 5 patterns move all 73 crossings, 29,660 bits at
+each corner with no mismatch), ``make clock-tree`` (clk_core insertion
+3.347 ns and skew 0.344 ns at the slow corner), the PHY slack, the PHY
+isolation, the level outputs and their cases and the survivors' proofs on
+the patched copy OWN_TAIL
+
+Not run in this session: the whole ``make r12-signoff`` from a clean
+checkout, ``signoff run --release`` on ``amaryllis-r12``, and clean rebuilds
+of releases 1.0 and 1.1 to show their databases unchanged byte for byte.
+The scripts that they share with release 1.2 take every new step behind a
+setting that only ``flow/config_r12.mk`` makes (``TEST_CLOCK_TCL``,
+``SCAN_RESTITCH_TCL``, ``TEST_CLOCK_TRIM_TCL``, ``CLOCK_BALANCE_WINDOW``,
+``CLOCK_BALANCE_EARLY``), and the seal ring's width, now read from the final
+DEF, is the 2,506.56 um that ``flow/config.mk`` gave before.

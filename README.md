@@ -15,6 +15,86 @@ and doc/integration.rst (package, board, scan test and PHY notes, and the
 hand-off set). runs/ holds the run table and a record of each run that
 decided something.
 
+## Release 1.2
+
+Release 1.2 recovers area from the repair steps. It is release 1.1's RTL and
+bench (the copy that `make eco-src` patches), built again from synthesis on
+its own outline by `make r12-build` (flow/config_r12.mk, r12/r12.mk) and
+judged by signoff/amaryllis-r12.toml, whose design file is r12/design.json.
+The bench is locked for it (`signoff lock` passes), so control survivors 101,
+105 and 108 wait for a later release. Releases 1.0 and 1.1 still build from
+the same Makefile, and every release 1.2 setting is guarded so that their
+scripts run as before.
+
+What changed in the implementation, and why (runs/r12_baseline.rst,
+runs/r12.rst, doc/specification.rst):
+
+- In shift and capture the RMII registers saw `clk_core` 0.92 ns after
+  clk_core's own, and the uplink ones 0.43 ns after, because the tree
+  builder took each test clock mux's `clk_core` input for an ordinary leaf.
+  `flow/test_clock_balance.tcl` balances each domain tree and feeds each mux
+  from the `clk_core` net that lines the domain up with clk_core, and
+  `flow/test_clock_trim.tcl` takes out the buffers in front of a mux that the
+  routed chip shows to be too many.
+- The scan chains were stitched by location before the tree existed, so
+  neighbours hung on different leaves and a hop onto a later one needed hold
+  delay. `flow/scan_restitch.tcl` orders each chain leaf by leaf within
+  120 um bands after the tree.
+- `scan_en` gets the tester's earliest change (10 ns after the edge) in the
+  flow's SDC.
+- The outline is set again by the 53% rule, 2,499.84 um square (Floorplan in
+  doc/specification.rst, with review rows T1 to T4 in
+  doc/design_review.rst).
+
+Release 1.2 is built but **not signed off** and not yet released. Its
+figures come from run r12e (runs/r12.rst), whose flow inputs are those of
+commit 87771cc, built in the working flow folder rather than from a clean
+checkout. Sign-off of `amaryllis-r12` on its final database ended SIGNOFF
+OPEN with 29 checks passed and routing open on its `tool:` row alone (setup
++0.153 ns in shift and capture and +0.694 ns in func at the slow corner, hold
++0.051 ns at the fast corner, IR drop 0.57%, DRC and LVS clean, bench 18 of
+18, gate-level simulation 24 of 24, mutants 93.3% and 85%), and every own
+check passed (`make r12-own-checks`: four-state, scan shift through the 16
+reordered chains, capture with routed delays at both corners, clock tree with
+clk_core at 3.347 ns and 0.344 ns, PHY slack and isolation, level outputs,
+the survivors' proofs, the floorplan check, the IR-drop points and the pad
+list of `make views12`). The targets of the recovery, against release 1.1 (run eco1), by
+`scripts/repair_report.py` and `scripts/r12_targets.py` on the extracted
+chips:
+
+| figure | release 1.1 | release 1.2 (r12e) | target | state |
+|---|---|---|---|---|
+| repair cells | 7,090, 75,836 um2 | 5,145, 44,172 um2 | at most half (37,918 um2) | missed: fanout buffers (below) |
+| hold delay cells | 2,467, 40,285 um2 | 518, 8,459 um2 | counted by class | 387 for the test modes only (runs/r12.rst) |
+| placed standard cells | 33,777 (705,947 um2) | 32,315 (678,112 um2) | near 31,000 | |
+| core utilisation | 52.5% | 52.06% | 53% | missed: outline set before the chain order |
+| die | 2,506.56 um, 6,282,843 um2 | 2,499.84 um, 6,249,200 um2 | smaller | met |
+| test-mode clocks from the `clk_core` pad, slow | 4.367 ns, spread 1.585 ns | 3.458 ns, spread 0.393 ns | 3.5 and 0.6 ns | met |
+| power, typical, test=workload | 66.05 mW, clock tree 18.58 mW | 67.66 mW, clock tree 20.28 mW | at most 66.05 mW | missed: clock tree (below) |
+
+Open in release 1.2, and why:
+
+- The repair area stays above half of release 1.1's. The hold delay cells
+  fell by 79%, but the 4,444 fanout buffers that global placement builds
+  under the Liberty fanout limit of 8 (on `scan_en`, the domain resets and
+  other wide nets) did not move, and no slew or load margin changes them.
+  Three attempts are recorded in runs/r12.rst (test clocks balanced,
+  tighter or fast-corner balancing, chains by leaf). The next one is trees
+  built by location for those nets.
+- Power rose by 1.61 mW, all of it in the clock tree: the branch balancing
+  placed 1,033 buffers against 493 in release 1.1, and the RMII test tree
+  142 more, while the rest of the chip fell by 0.09 mW. The balance window
+  and the buffer count per branch are the levers, and neither was tried.
+- The outline was derived from run r12a's area before the chains were
+  ordered by leaf, which then took about 8,900 um2 off, so the routed chip
+  sits below 53%. At 53% the routed area asks for a die of about 2,486 um.
+- The whole sign-off from a clean checkout, the release run and a clean
+  rebuild of release 1.1 have not been run for release 1.2.
+- Control survivors 101, 105 and 108 wait for a later release, since the
+  bench is locked for this one.
+- Everything open in release 1.1 below holds for release 1.2 as well, with
+  routing's `tool:` row listed as `amaryllis-r12:routing:top_layer`.
+
 ## Release 1.1
 
 Release 1.1 is commit 8a99648. It is release 1.0's routed chip with a
@@ -201,9 +281,9 @@ thread counts.
 This runs the reference model's self-test, the four-state Icarus check,
 `signoff run --only lock,design,bench,coverage,mutants` for release 1.0 and
 for release 1.1's patched copy, the level-output check on its good and bad
-cases, the flow from synthesis through global placement, `signoff run
---early` on the placed database, and the floorplan and scan check. `.ci/run`
-installs what it needs and calls it.
+cases, and release 1.2's flow from synthesis through global placement,
+`signoff run --early` on its placed database and its floorplan and scan
+check. `.ci/run` installs what it needs and calls it.
 
 Other targets: `make bench` (the chip bench alone), `make place`, `make route`,
 `make flow-final` (route, ECO, sealed and filled GDS), `make signoff` (all of
@@ -217,4 +297,11 @@ doc/integration.rst). For release 1.1: `make eco-src` and `make eco-bench`
 release 1.0's RTL, which must fail), `make eco-synth`, `make eco-final` (the
 ECO on release 1.0's final database), `make eco-signoff`, `make
 eco-own-checks`, `make eco-measure` (size of the patch, paths through its
-cells and the picture) and `make views11`.
+cells and the picture) and `make views11`. For release 1.2: `make r12-build` (the
+chip from synthesis to the sealed and filled GDS in build/r12/flow, rebuilt
+only when the content of its inputs changes), `make r12-signoff` (its whole
+sign-off and own checks), `make r12-own-checks`, `make r12-repair-report`
+(repair cells, delay-cell classes and test-mode clock arrivals, with
+`R12_STAGE=4_cts` after the clock tree), `make repair-report` (release 1.1's
+baseline), `make r12-targets`, `make r12-power` and `make power-sources`
+(the IR-drop source points derived from the database) and `make views12`.
