@@ -283,8 +283,10 @@ through all 16 chains in their new order, the capture simulation with routed
 delays (1,024 candidates, 5 patterns move all 73 crossings, 29,660 bits at
 each corner with no mismatch), ``make clock-tree`` (clk_core insertion
 3.347 ns and skew 0.344 ns at the slow corner), the PHY slack, the PHY
-isolation, the level outputs and their cases and the survivors' proofs on
-the patched copy OWN_TAIL
+isolation, the level outputs and their cases, the survivors' proofs on the
+patched copy, the floorplan check (52.1%, no signal net above Metal5), the
+IR-drop points against a fresh derivation and the pad list of ``make
+views12`` (80 of 80 leads) all passed.
 
 Not run in this session: the whole ``make r12-signoff`` from a clean
 checkout, ``signoff run --release`` on ``amaryllis-r12``, and clean rebuilds
