@@ -46,6 +46,8 @@ runs/r12.rst, doc/specification.rst):
   doc/specification.rst, with review rows T1 to T4 in
   doc/design_review.rst).
 
+![routed chip, release 1.2 (run r12e)](runs/r12_layout.png)
+
 Release 1.2 is built but **not signed off** and not yet released. Its
 figures come from run r12e (runs/r12.rst), whose flow inputs are those of
 commit 87771cc, built in the working flow folder rather than from a clean
@@ -83,8 +85,9 @@ Open in release 1.2, and why:
   built by location for those nets.
 - Power rose by 1.61 mW, all of it in the clock tree: the branch balancing
   placed 1,033 buffers against 493 in release 1.1, and the RMII test tree
-  142 more, while the rest of the chip fell by 0.09 mW. The balance window
-  and the buffer count per branch are the levers, and neither was tried.
+  142 more, while the rest of the chip fell by 0.09 mW. Fewer balance
+  buffers per branch are the lever. Only a narrower window was tried (run
+  r12c), which added buffers and hold cells.
 - The outline was derived from run r12a's area before the chains were
   ordered by leaf, which then took about 8,900 um2 off, so the routed chip
   sits below 53%. At 53% the routed area asks for a die of about 2,486 um.
