@@ -1057,7 +1057,14 @@ fast corner, where hold is checked, the domains are lined up less well (the
 RMII registers ended 0.13 ns after clk_core's latest in the first attempt,
 against 0.04 ns before it at the slow corner), because the buffers in front
 of a mux lose about half their delay from the slow to the fast corner and
-the tree's long wires do not.
+the tree's long wires do not. The taps are set on the placement estimate,
+and the routed domain trees came out 0.15 to 0.29 ns later than that, so the
+routed-database ECO first runs ``flow/test_clock_trim.tcl``. With the
+extracted parasitics it takes out the buffers in front of a late domain's
+mux, one at a time, while the domain stays no more than half a buffer ahead
+of clk_core's latest register. In release 1.2 it took out 8, and every
+register from the ``clk_core`` pad then saw the clock at 3.064 to 3.458 ns in
+shift and capture at the slow corner (run r12e).
 
 The falling-edge ``spi_miso`` flop is placed beside the SPI transmit register
 rather than by its pad, so the SPI tree reaches it as an ordinary leaf. Its
