@@ -65,3 +65,31 @@ ECO's size goals among them, and the record check found all 20 figures within
 2% of the rows that eco1's sign-off wrote. The extra DRC rules were left out
 as for release 1.0. ``make views11`` ran on the same clone and commit as part
 of ``make eco-own-checks``.
+
+Release 1.2 (release run only)
+------------------------------
+
+Release 1.2's database is run r12e's (runs/r12.rst), and it is not released:
+its whole sign-off has not yet been made from a clean checkout. The release
+bars were run once on the working flow folder, at commit 38c0f1f, after the
+recorded sign-off of ``amaryllis-r12``:
+
+.. code-block:: text
+
+   signoff run signoff/amaryllis-r12.toml -j 6 --release --out build/signoff/r12-release
+
+It took 53 minutes beside other work and failed on the routing row that
+fails for releases 1.0 and 1.1:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 2172 s
+   PASS  drc          3 of 3 items passed, 2416 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL amaryllis-r12 (not signed off): 30 passed; failed: routing; not applicable: frozen, levels, faults
+
+Every other check passed, and the record check found all 20 figures within
+2% of the rows that the recorded run wrote. The release bars do not judge
+the project's own targets of this release (repair area, utilisation and
+power), which stand in signoff/pending.

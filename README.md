@@ -91,8 +91,10 @@ Open in release 1.2, and why:
 - The outline was derived from run r12a's area before the chains were
   ordered by leaf, which then took about 8,900 um2 off, so the routed chip
   sits below 53%. At 53% the routed area asks for a die of about 2,486 um.
-- The whole sign-off from a clean checkout, the release run and a clean
-  rebuild of release 1.1 have not been run for release 1.2.
+- The whole sign-off from a clean checkout and clean rebuilds of releases
+  1.0 and 1.1 have not been run since these changes. The release run on the
+  working folder (runs/release.rst) ended SIGNOFF FAIL on routing's `tool:`
+  row alone, with 30 checks passed.
 - Control survivors 101, 105 and 108 wait for a later release, since the
   bench is locked for this one.
 - Everything open in release 1.1 below holds for release 1.2 as well, with
