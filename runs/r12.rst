@@ -289,10 +289,15 @@ IR-drop points against a fresh derivation and the pad list of ``make
 views12`` (80 of 80 leads) all passed.
 
 Not run in this session: the whole ``make r12-signoff`` from a clean
-checkout, ``signoff run --release`` on ``amaryllis-r12``, and clean rebuilds
-of releases 1.0 and 1.1 to show their databases unchanged byte for byte.
-The scripts that they share with release 1.2 take every new step behind a
-setting that only ``flow/config_r12.mk`` makes (``TEST_CLOCK_TCL``,
-``SCAN_RESTITCH_TCL``, ``TEST_CLOCK_TRIM_TCL``, ``CLOCK_BALANCE_WINDOW``,
-``CLOCK_BALANCE_EARLY``), and the seal ring's width, now read from the final
-DEF, is the 2,506.56 um that ``flow/config.mk`` gave before.
+checkout, and a clean rebuild of release 1.1. Release 1.0's flow was run again
+from a clean clone of commit b06ae9e (``make flow-final``, 8 threads, beside
+this work): its ``4_cts.odb``, ``5_1_grt.odb``, ``6_1_fill.odb``,
+``6_final.odb`` and ``6_final.v`` of the ``base`` variant equal those of run
+retry10 (commit c4d90a1) byte for byte, and its synthesis netlist differs only
+in the source paths that Yosys writes into its attributes. The ECO variant
+of that rebuild had not ended when these figures were taken. The scripts
+that the releases share take every new step behind a setting that only
+``flow/config_r12.mk`` makes (``TEST_CLOCK_TCL``, ``SCAN_RESTITCH_TCL``,
+``TEST_CLOCK_TRIM_TCL``, ``CLOCK_BALANCE_WINDOW``, ``CLOCK_BALANCE_EARLY``),
+and the seal ring's width, now read from the final DEF, is the 2,506.56 um
+that ``flow/config.mk`` gave before.
