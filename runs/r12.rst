@@ -292,10 +292,11 @@ Not run in this session: the whole ``make r12-signoff`` from a clean
 checkout, and a clean rebuild of release 1.1. Release 1.0's flow was run again
 from a clean clone of commit b06ae9e (``make flow-final``, 8 threads, beside
 this work): its ``4_cts.odb``, ``5_1_grt.odb``, ``6_1_fill.odb``,
-``6_final.odb`` and ``6_final.v`` of the ``base`` variant equal those of run
-retry10 (commit c4d90a1) byte for byte, and its synthesis netlist differs only
-in the source paths that Yosys writes into its attributes. The ECO variant
-of that rebuild had not ended when these figures were taken. The scripts
+``6_final.odb`` and ``6_final.v`` of the ``base`` variant, and the final
+``6_final.odb`` and ``6_final.v`` of the ECO variant (release 1.0's
+database), equal those of run retry10 (commit c4d90a1) byte for byte. Its
+synthesis netlist differs only in the source paths that Yosys writes into
+its attributes. The seal ring and fill of that rebuild were not compared. The scripts
 that the releases share take every new step behind a setting that only
 ``flow/config_r12.mk`` makes (``TEST_CLOCK_TCL``, ``SCAN_RESTITCH_TCL``,
 ``TEST_CLOCK_TRIM_TCL``, ``CLOCK_BALANCE_WINDOW``, ``CLOCK_BALANCE_EARLY``),

@@ -93,9 +93,8 @@ Open in release 1.2, and why:
   sits below 53%. At 53% the routed area asks for a die of about 2,486 um.
 - The whole sign-off from a clean checkout and a clean rebuild of release
   1.1 have not been run since these changes. Release 1.0's flow, run again
-  from a clean clone of commit b06ae9e, gave the same databases byte for
-  byte up to its final `base` database (runs/r12.rst); its ECO variant had
-  not ended. The release run on the
+  from a clean clone of commit b06ae9e, gave the same final database and
+  netlist byte for byte as run retry10 (runs/r12.rst). The release run on the
   working folder (runs/release.rst) ended SIGNOFF FAIL on routing's `tool:`
   row alone, with 30 checks passed.
 - Control survivors 101, 105 and 108 wait for a later release, since the
