@@ -78,6 +78,9 @@ foreach cell [get_cells -quiet clkbuf_leaf_*_clk_core_trunk_*] {
   lappend branches [list $input [clock_sinks [get_nets -of_objects $output]]]
 }
 utl::info FLW 203 "[llength $branches] clk_core branches: clock gates and register leaves."
+if { [info exists ::env(CLOCK_GATE_RETAP_TCL)] } {
+  source $::env(CLOCK_GATE_RETAP_TCL)
+}
 
 set balance_window 0.45
 if { [info exists ::env(CLOCK_BALANCE_WINDOW)] } {

@@ -2,15 +2,24 @@
 
 # Floorplan
 # The outline is derived in doc/specification.rst (Floorplan) from the cell area of
-# run r12a, which had the test clocks balanced on release 1.1's outline.
-DIE_SIZE ?= 2499.84
+# run r12f after the clock tree, on the previous outline of 2,499.84 um.
+DIE_SIZE ?= 2483.04
 
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 # Synthesis
 export SDC_FILE = $(CONSTRAINTS_DIR)/amaryllis_flow_r12.sdc
 
+# Placement
+# After global placement the scan-enable and reset trees are built again by location
+# with the fewest buffers that the Liberty fanout limit of 8 allows.
+export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/fanout_trees.tcl
+export FANOUT_TREE_NETS = in_scan_en u_core.rst_*_n *.rst_n
+
 # Clock tree
+# A clock gate whose registers end later than every leaf takes an earlier clk_core tap
+# before the branches are balanced.
+export CLOCK_GATE_RETAP_TCL = $(PROJECT_DIR)/flow/clock_gate_retap.tcl
 export TEST_CLOCK_TCL = $(PROJECT_DIR)/flow/test_clock_balance.tcl
 # Each chain is taken leaf by leaf, latest first, within bands of 120 um along its
 # strip, which left 373 delay cells after the tree against 916 in stitched order on
