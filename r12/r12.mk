@@ -88,6 +88,29 @@ r12-repair-report:
 r12-targets:
 	python3 scripts/r12_targets.py $(REPAIR_REPORT)/eco11/repair_report.txt $(REPAIR_REPORT)/r12_final/repair_report.txt
 
+# Test-mode clock arrivals, release 1.1's chip against release 1.2's, in runs/r12_test_clocks.png
+# The EDA Python has no matplotlib, so the picture is drawn in a virtual
+# environment of its own under build/.
+R12_CLOCK_BEFORE ?= $(REPAIR_REPORT)/eco11
+R12_CLOCK_AFTER ?= $(REPAIR_REPORT)/r12_final
+R12_CLOCK_BEFORE_NAME ?= release 1.1 (eco1)
+R12_CLOCK_AFTER_NAME ?= release 1.2 (r12e)
+PLOT_VENV = build/plot_venv
+.PHONY: r12-clock-picture
+r12-clock-picture: $(PLOT_VENV)/bin/python
+	$(PYTHON_EXE) scripts/repair_report.py --odb $(ECO11_RESULTS)/6_final.odb --spef $(ECO11_RESULTS)/6_final.spef \
+	  --reference $(FLOW_RESULTS)/1_2_yosys.v --out $(R12_CLOCK_BEFORE) --jobs 2 --threads 2
+	$(PYTHON_EXE) scripts/repair_report.py --odb $(R12_RESULTS)/eco/6_final.odb --spef $(R12_RESULTS)/eco/6_final.spef \
+	  --reference $(R12_RESULTS)/base/1_2_yosys.v --out $(R12_CLOCK_AFTER) --jobs 2 --threads 2
+	$(PLOT_VENV)/bin/python scripts/clock_arrival_plot.py \
+	  --before $(R12_CLOCK_BEFORE)/shift_slow.txt $(R12_CLOCK_BEFORE)/shift_fast.txt \
+	  --after $(R12_CLOCK_AFTER)/shift_slow.txt $(R12_CLOCK_AFTER)/shift_fast.txt \
+	  --before-name "$(R12_CLOCK_BEFORE_NAME)" --after-name "$(R12_CLOCK_AFTER_NAME)" --out runs/r12_test_clocks.png
+
+$(PLOT_VENV)/bin/python:
+	python3 -m venv $(PLOT_VENV)
+	$(PLOT_VENV)/bin/pip install --quiet matplotlib==3.11.2
+
 # Constraints, taps, floorplan and scan targets on release 1.2's placed database
 .PHONY: r12-check-early r12-check-floorplan
 r12-check-early:

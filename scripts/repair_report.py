@@ -20,6 +20,8 @@ CLASSES = ("crossing core->domain", "crossing domain->core", "crossing domain->d
 GROUPS = {"delay": "hold delay cells", "buffer": "repair buffers", "clock": "clock-tree cells",
           "eco": "ECO change", "scan": "scan stitching", "tie": "tie cells", "antenna": "antenna diodes",
           "other": "other added"}
+RECORDS = ("session", "worst", "added", "resized", "standard", "removed", "registers", "delay", "delaycheck",
+           "arrival", "falling", "tree", "treecheck", "sram", "phy", "end")
 INSERTION_LIMIT = 3.5
 SPREAD_LIMIT = 0.6
 TOP_PATHS = 5
@@ -47,8 +49,10 @@ def parse(path):
     lines = path.read_text().splitlines() if path.exists() else []
     if not lines or lines[-1] != "end":
         raise SystemExit(f"error: {path} is incomplete")
-    for line in lines:
+    for number, line in enumerate(lines, 1):
         fields = line.split("\t")
+        if fields[0] not in RECORDS:
+            raise SystemExit(f"error: {path}:{number}: unknown record {fields[0]!r}")
         records[fields[0]].append(fields[1:])
     return records
 

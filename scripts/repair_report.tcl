@@ -446,6 +446,7 @@ foreach { pin tree } $register_pins {
     record falling [string map {\\ ""} $pin] $tree [format %.4f [lindex $arrival 0]]
   } else {
     lappend tree_arrivals($tree) [lindex $arrival 0]
+    record arrival $tree [string map {\\ ""} $pin] [format %.4f [lindex $arrival 0]]
   }
 }
 foreach tree {core rx ul rmii spi} {
