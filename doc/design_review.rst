@@ -5,9 +5,10 @@ The plan was reviewed before any design work by readers who had only the
 requirements and the plan. Each finding below came with a failing case, and
 the plan was changed before the RTL was written. Rows R1 to R9 are the first
 review, rows S1 to S5 a second reading of the plan, and rows E1 to E5 the
-reading of release 1.1's plan before its patch was written, and rows T1 to T4
-the reading of release 1.2's implementation plan after its first attempts. The last column names
-the check that now covers each finding.
+reading of release 1.1's plan before its patch was written. Rows A1 to A4 are
+the reading of release 1.2's plan before its work began, and rows T1 to T4
+the reading of its implementation after the first attempts. The last column
+names the check that now covers each finding.
 
 .. list-table::
    :header-rows: 1
@@ -212,15 +213,62 @@ the check that now covers each finding.
        sign-off's equivalence proves the result against the resynthesised
        patched RTL.
      - sign-off equiv and rtl of ``amaryllis-eco`` (runs/eco1.rst)
+   * - A1
+     - 42 of the 73 crossings launch in a domain and are captured by
+       ``clk_core``, where the late domain clock of release 1.1 is hold
+       margin. A domain moved 0.3 ns early met a target of arrival within the
+       skew limit while each of the 42 lost 1.0 ns of hold, and a domain
+       0.59 ns late met it while the 31 forward crossings still needed most
+       of their delay. Arrival was judged at the slow corner only, while hold
+       is judged at the fast one.
+     - high
+     - Both directions of every crossing and every chain hop are judged at
+       the fast corner, and each domain's signed offset against clk_core is
+       reported at both corners.
+     - sign-off hold in ``shift`` and ``capture`` of ``amaryllis-r12``,
+       ``scripts/repair_report.py`` (arrivals at both corners,
+       runs/r12_final.txt), the capture simulation with routed delays at
+       both corners (``make r12-own-checks``)
+   * - A2
+     - In ``shift`` and ``capture`` clk_core clocks every register, so the
+       pad's 3.5 ns insertion and 0.6 ns spread leave each domain register a
+       window of about 2.55 to 3.31 ns. A domain 0.5 ns late met a target of
+       arrival within the skew limit but reached 3.65 ns with a spread of
+       0.94 ns.
+     - medium
+     - The target is that window over every register from the ``clk_core``
+       pad, recomputed from the measured clk_core spread.
+     - ``scripts/repair_report.py --check-test-clocks`` at the slow corner,
+       ``make clock-tree``
+   * - A3
+     - The IR-drop source points of the common sign-off settings sat on
+       release 1.0's pads. On a smaller die the east points fall inside the
+       pads, off their straps, and sign-off's IR step stops, so the 3% limit
+       goes unmeasured. An included file cannot be overridden.
+     - medium
+     - ``scripts/power_sources.tcl`` writes each release's points from its
+       own pad ring (``signoff/amaryllis-r12.power.toml``), and the
+       ``[power]`` table moved out of the common file.
+     - sign-off ``ir`` of ``amaryllis-r12``, ``make r12-power`` and ``make
+       power-sources``
+   * - A4
+     - ``flow/flow.mk`` read ``DIE_SIZE`` from the text of
+       ``flow/config.mk``, so an outline set elsewhere drew a 2,506.56 um
+       seal ring around a smaller die, 27 um past two of its edges.
+     - low
+     - The seal ring takes the die from the final DEF, and the pad ring,
+       macro placement, power grid and trunk are derived from the outline
+       by their scripts.
+     - sign-off ``drc`` of ``amaryllis-r12``, runs/r12_layout.png
    * - T1
      - The outline was derived from a square core, but the core's height is
        a whole number of rows, so 2,499.84 um gives a core of 1,800.96 x
        1,795.50 um with only 1,400 um2 in hand at 53% for the area of run
        r12a, less than the 4,800 um2 spread between attempts.
      - medium
-     - The specification derives the outline from the row-snapped core. The
-       die stays at 2,499.84 um because the chain order, decided after the
-       outline, took about 8,900 um2 of delay cells off the same placement.
+     - The specification derives the outline from the row-snapped core. It
+       was set again at 2,483.04 um from run r12f, after the chain order,
+       the fanout trees and the clock gate's tap had taken their area off.
      - ``scripts/check_floorplan.py`` on the routed chip (utilization,
        runs/r12.rst)
    * - T2

@@ -1050,15 +1050,19 @@ Release 1.2
 
 Release 1.2 has release 1.1's function, pads, pad order and board duties. It
 is built again from synthesis on a smaller outline to recover area
-(runs/r12.rst), so the die, the bond-pad positions on two sides and the scan
-chain order change.
+(runs/r12.rst), so the die, the pad and bond-pad positions and the scan chain
+order change.
 
-- The die is 2,499.84 um square (6.249 mm2), seal ring included, against
-  2,506.56 um. The core is 1,800.96 x 1,795.50 um.
-- The pads keep their 92 um pitch and their place along each side, counted
-  from the south-west corner. The east pads and their bond pads move 7 um
-  west and the north ones 7 um south (``alarm``'s bond pad spans x 2,359 to
-  2,429 um against 2,366 to 2,436 um), and the west and south ones stay.
+- The die is 2,483.04 um square (6.165 mm2), seal ring included, against
+  2,506.56 um. The core is 1,784.16 x 1,780.38 um.
+- Each pad keeps its side and site, but the pitch is 91 um instead of 92, so
+  every pad moves. Along each side the pads and their bond pads are centred
+  371 + 91 k um from the die's south or west edge, k = 0 to 19, which is site
+  k + 1 on the north and south sides and site 20 - k on the east and west
+  sides. The bond pads' centres lie 105 um inside the die edge, at
+  x or y = 105 um on the west and south sides and 2,378 um on the east and
+  north ones (``alarm``'s bond pad spans x 2,343 to 2,413 um and y 1,701 to
+  1,771 um, against x 2,366 to 2,436 um in release 1.1).
 - Chain ``n`` still runs from ``ul_iq_data[n]`` to ``dl_iq_data[n]`` with
   370 or 371 flops, but the flops in each chain are in a new order: the flow
   takes them clock leaf by clock leaf after the clock tree, so that a shift

@@ -889,24 +889,28 @@ Utilization counts the placed standard-cell area plus the SRAM and PHY area
 over the core area.
 
 Release 1.2 builds release 1.1's RTL again from synthesis and sets its own
-outline by the same rule. Run r12a, with the test clocks balanced (`Clock
-tree`_) on release 1.1's outline, held 703,456 um2 of standard cells after
-global routing, and the routed-database ECO adds about 3,500 um2, so at 53%
-the core must hold
+outline by the same rule. Its first outline, 2,499.84 um, came from run
+r12a's area after global routing (707,000 um2 with the ECO's share), and run
+r12e routed 678,112 um2 on it (52.06%). Run r12f then built the scan-enable
+and reset trees with the fewest buffers (`Placement`_) and retapped the late
+clock gate (`Clock tree`_), which took its area after the tree to
+663,080 um2, 10,231 um2 below r12e's at the same stage. Global routing's
+repair and the routed-database ECO added 4,801 um2 to r12e, so at 53% the
+core must hold
 
-  (707,000 + 1,005,414) / 0.53 = 3,231,000 um2, a square of 1,797.5 um.
+  (667,881 + 1,005,414) / 0.53 = 3,157,160 um2.
 
-With the two insets the die must be at least 2,496.4 um, and the next
-multiple of 3.36 um is 2,496.48 um. The core's height is a whole number of
-3.78 um rows from y = 351.54 um, though, so both 2,496.48 and 2,499.84 um end
-their rows at 2,147.04 um, 475 rows or 1,795.50 um. On 2,499.84 um the core
-is 1,800.96 x 1,795.50 um (3.234 mm2), which holds 1,713,800 um2 at 53%, only
-1,400 um2 more than the figure above. That is less than the 4,800 um2 by which
-the cell area after the tree moved between three attempts on one placement
-that differ only in how the tree was balanced (runs/r12.rst), but the chain
-order of release 1.2 (`Test`_) came after this outline was set and took
-about 8,900 um2 of delay cells off the same placement, so the die was left at
-2,499.84 um square (6.249 mm2). The routed utilization is in runs/r12.rst.
+The core's rows are 3.78 um high from y = 351.54 um. On 2,479.68 um, the
+smallest multiple of 3.36 um that holds that area, the core is 1,780.80 x
+1,776.60 um (3,163,769 um2, 470 rows), which leaves 0.11 points of
+utilization, about 3,500 um2, in hand. That is less than the 4,800 um2 by
+which the area after the tree moved between attempts that differ only in
+the clock-tree step (runs/r12.rst), so the die is one step larger:
+2,483.04 um square (6.165 mm2), with a core of 1,784.16 x 1,780.38 um
+(3,176,483 um2, 471 rows), on which the expected area fills 52.7%. The pad
+pitch follows the side (91 um), and the pad ring, macro placement, power
+grid, trunk and IR-drop source points are derived from the outline by their
+scripts. The routed utilization is in runs/r12.rst.
 
 Placement
 ~~~~~~~~~
@@ -939,6 +943,19 @@ leaves about 350 um above and below it for the IQ logic. East of the column
 1,032 um of the core width remain, and the two middle pairs (236.8 and
 416.6 um wide) take 653 um of it, with 126 um between them and on either
 side.
+
+Every cell input counts against the Liberty fanout limit of 8, so the
+scan-enable net (6,127 loads) and the domain resets (up to 1,903 loads) need
+buffer trees. For F loads a tree needs at least (F - 8) / 7 buffers, rounded
+up, and global placement's repair built 1,976 on these seven nets where 1,682
+would do. From release 1.2, ``flow/fanout_trees.tcl`` builds them again after
+that repair. It orders each net's loads along a Hilbert curve over the core,
+puts one ``sg13g2_buf_1`` at the middle of every eight, and repeats level by
+level up to the driver, sizing a buffer up only where its net breaks the
+flow's slew or load margin. That gave 1,687 buffers (12,305 um2 against
+14,766 um2, run r12f), one above the least on five nets, where a weak driver
+needs a buffer beside it. The data nets keep the trees that timing repair
+built.
 
 The PHY keep-out is 50 um on every side, cut at the core edge. The table
 gives what each layer may do there.
@@ -1032,6 +1049,20 @@ Two repairs follow the tree (``flow/post_cts.tcl`` and
   every clock gate or leaf buffer whose registers see ``clk_core`` more than
   0.45 ns before the latest register, round after round until none is that
   early.
+
+One gate can set that latest register on its own. The link receive word
+gate clocks 32 registers in two groups about 600 um apart, which the tree
+builder joins behind five levels of ``sg13g2_buf_16``, and on release 1.2's
+placement they saw ``clk_core`` at 3.93 ns against at most 3.56 ns behind any
+leaf buffer. Balanced to it, 336 of the 386 branches got buffers, 1,033 in
+all, and the clock tree drew 1.7 mW more than release 1.1's. From release
+1.2, ``flow/clock_gate_retap.tcl`` runs first: a clock gate whose registers
+end later than the latest leaf register moves its clock input to the nearest
+trunk or tree net that is early enough by the difference (at most 0.3 ns
+more) and has room under the fanout limit. The word gate moved from a leaf at
+2.32 ns to a tree net at 1.92 ns 112 um away, and 99 balance buffers
+followed instead of 1,033 (run r12f, after the tree). The gate's enable
+path loses that 0.4 ns, which it had to spare.
 
 In shift and capture the domain trees hang on ``clk_core`` behind their test
 clock muxes. The tree builder takes each mux's ``clk_core`` input for an

@@ -1,4 +1,4 @@
-Runs r12a to r12e: release 1.2, area recovery
+Runs r12a to r12g: release 1.2, area recovery
 =============================================
 
 Release 1.1 carries 75,836 um2 of repair cells (runs/r12_baseline.rst), and
@@ -231,9 +231,7 @@ them (32,971 um2) are the fanout trees that global placement builds on
 under the Liberty fanout limit of 8. Repairing r12's placement again without
 them gave 4,929 buffers with no margin and 5,006 with the flow's 30% (above),
 so neither the slew and load margins nor the hold work can recover that
-area. Trees built by location for those nets, with 8 loads a leaf, would need
-about 630 buffers on ``scan_en`` instead of 1,022. That is the next attempt
-and is not made in this release.
+area. Trees built by location for those nets are tried in run r12f below.
 
 Sign-off and own checks
 -----------------------
@@ -302,3 +300,80 @@ that the releases share take every new step behind a setting that only
 ``TEST_CLOCK_TRIM_TCL``, ``CLOCK_BALANCE_WINDOW``, ``CLOCK_BALANCE_EARLY``),
 and the seal ring's width, now read from the final DEF, is the 2,506.56 um
 that ``flow/config.mk`` gave before.
+
+Fanout trees and the late clock gate (r12f)
+-------------------------------------------
+
+Two causes were left after r12e, both measured on its databases.
+
+The buffers of the high-fanout trees were walked from each root net to the
+leaf pins (a probe on r12e's final database). Over all 776 trees global
+placement's repair placed 4,250 fanout buffers where the Liberty limit of 8
+asks for at least 3,673, that is (F - 8) / 7 rounded up for F loads. The
+scan-enable net and the six reset nets carried 1,976 of them against 1,682.
+``flow/fanout_trees.tcl`` now rebuilds those seven trees after that repair
+(`Placement` in the specification). The data nets keep their trees, because
+timing shaped them.
+
+The clock branch balancing placed 1,033 buffers because of one branch. With
+the balance buffers taken out of r12e's tree again, the link receive word
+gate's 32 registers saw ``clk_core`` at 3.934 ns and every other branch at
+most at 3.563 ns (slow corner, placement estimate). Its registers stand in
+two groups about 600 um apart, and the tree builder put five levels of
+``sg13g2_buf_16`` behind the gate to join them. Balanced to that gate, 336 of
+386 branches got buffers in the first round. ``flow/clock_gate_retap.tcl``
+now moves such a gate to an earlier tap before the rounds:
+
+.. code-block:: text
+
+   [INFO FLW-0220] 1 clock gates later than the leaves' latest register (3.501 ns).
+   [INFO FLW-0223] u_core.u_eth_link_rx.u_word_gate.u_cell: 0.373 ns late, clock input moved from 2.317 ns to clknet_2_1_0_clk_core_trunk_net_6 (112 um away).
+   [INFO FLW-0202] Round 0: clk_core registers up to 3.501 ns, 56 branches more than 0.45 ns earlier.
+   [INFO FLW-0202] Round 3: clk_core registers up to 3.501 ns, 2 branches more than 0.45 ns earlier.
+
+Each row below is a database after the clock tree and its hold repair,
+measured by ``scripts/repair_report.py`` on the placement estimate. The
+retap run reuses r12e's placement. r12f starts again at global placement's
+repair, so its detailed placement differs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - placed cells (um2)
+     - balance buffers
+     - delay cells
+     - repair cells (um2)
+     - test modes: insertion, spread (ns)
+   * - r12e
+     - none
+     - 31,994 (673,311)
+     - 1,033
+     - 333
+     - 39,705
+     - 3.996, 0.511
+   * - retap
+     - late gate retapped
+     - 31,087 (665,250)
+     - 110
+     - 356
+     - 40,080
+     - 3.651, 0.533
+   * - r12f
+     - retap and fanout trees
+     - 30,746 (663,080)
+     - 99
+     - 358
+     - 37,607
+     - 3.649, 0.510
+
+The retap took 923 balance buffers (8,373 um2) out of the clock tree for 23
+more delay cells, and the trees took 289 buffers (2,461 um2) out of the
+repair area. The RMII test tree needed 85 balance buffers instead of 142.
+The insertions above are placement estimates, which read 0.5 ns above the
+extracted figure on r12e (3.996 against 3.458 ns). The worst ``func`` setup
+path after the tree, the ``spi_miso`` pad output, kept 0.045 ns against
+0.192 ns in r12e. r12f's area after the tree, with r12e's growth from the tree
+to the final chip, gave release 1.2's outline of 2,483.04 um (specification,
+Floorplan).

@@ -42,8 +42,17 @@ runs/r12.rst, doc/specification.rst):
   120 um bands after the tree.
 - `scan_en` gets the tester's earliest change (10 ns after the edge) in the
   flow's SDC.
-- The outline is set again by the 53% rule, 2,499.84 um square (Floorplan in
-  doc/specification.rst, with review rows T1 to T4 in
+- The scan-enable and reset nets need buffer trees under the Liberty fanout
+  limit of 8, and global placement's repair built 1,976 buffers on them where
+  1,682 would do. `flow/fanout_trees.tcl` builds them again by location with
+  1,687.
+- One clock gate (the link receive word gate, whose registers stand in two
+  groups 600 um apart) ended 0.37 ns after every other `clk_core` branch, and
+  balancing the rest to it placed 1,033 buffers in the clock tree.
+  `flow/clock_gate_retap.tcl` moves such a gate to an earlier tap first,
+  after which about 100 balance buffers remain.
+- The outline is set again by the 53% rule, 2,483.04 um square (Floorplan in
+  doc/specification.rst, with review rows A1 to A4 and T1 to T4 in
   doc/design_review.rst).
 
 ![routed chip, release 1.2 (run r12e)](runs/r12_layout.png)
@@ -311,4 +320,7 @@ sign-off and own checks), `make r12-own-checks`, `make r12-repair-report`
 (repair cells, delay-cell classes and test-mode clock arrivals, with
 `R12_STAGE=4_cts` after the clock tree), `make repair-report` (release 1.1's
 baseline), `make r12-targets`, `make r12-power` and `make power-sources`
-(the IR-drop source points derived from the database) and `make views12`.
+(the IR-drop source points derived from the database), `make
+r12-clock-picture` (the test-mode clock arrivals of releases 1.1 and 1.2,
+runs/r12_test_clocks.png, in a virtual environment with matplotlib) and `make
+views12`.
