@@ -28,6 +28,9 @@ export SCAN_RESTITCH_TCL = $(PROJECT_DIR)/flow/scan_restitch.tcl
 export SCAN_BAND = 120
 
 # Routed-database ECO
+# The fanout trees name each buffer's output net as the buffer, which the final
+# netlist cannot carry, so the ECO renames those nets first.
+export ECO_RENAME_NETS = 1
 # The test clock taps were set on the placement estimate, and the routed domain trees
 # came out up to 0.29 ns late (run r12e), so the ECO takes buffers out in front of
 # the late muxes first.

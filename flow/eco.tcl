@@ -19,8 +19,28 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
-# Cells and nets before the edits
 set block [ord::get_db_block]
+
+# Net names apart from cell names
+# Yosys refuses a netlist in which a net bears a cell's name, and the fanout trees of
+# release 1.2 name each buffer and its output net alike. Each such net takes a suffix.
+if { [info exists ::env(ECO_RENAME_NETS)] } {
+  set renamed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if { [$block findInst $name] eq "NULL" } {
+      continue
+    }
+    if { [$block findNet ${name}_net] ne "NULL" } {
+      utl::error FLW 321 "Net $name shares a cell's name, and ${name}_net exists."
+    }
+    $net rename ${name}_net
+    incr renamed
+  }
+  utl::info FLW 320 "$renamed nets renamed apart from cells of the same name."
+}
+
+# Cells and nets before the edits
 array set masters {}
 foreach inst [$block getInsts] {
   set masters([$inst getName]) [[$inst getMaster] getName]
