@@ -377,3 +377,64 @@ path after the tree, the ``spi_miso`` pad output, kept 0.045 ns against
 0.192 ns in r12e. r12f's area after the tree, with r12e's growth from the tree
 to the final chip, gave release 1.2's outline of 2,483.04 um (specification,
 Floorplan).
+
+Release 1.2 from a clean clone (r12g, r12h)
+-------------------------------------------
+
+Release 1.2 was built from an empty build folder: a clean clone of commit
+530a059 ran ``make r12-signoff`` (8 threads) on the 2,483.04 um outline, with
+the test clocks balanced, the ``scan_en`` timing, the chains ordered by leaf,
+the fanout trees and the clock gate's tap (run r12g). Two gates were retapped
+(both link word gates, 0.23 ns late each) and the branches took 64 balance
+buffers. Global routing ended with no overflow, its repair added 64 buffers and
+9 delay cells, and detailed routing ended with no violation and 2,054,852 um
+of wire. The routed-database ECO took 2 test clock buffers out, added 21
+buffers and 48 delay cells, and routed the changed nets. Sign-off then stopped
+on the netlist: the fanout trees name each buffer's output net as the buffer,
+and Yosys refused ``fanout_tree_0``, so commit edd3817 renames such nets in the
+ECO (1,687 of them). ``scripts/repair_report.py`` on r12g's final database
+gave 31,093 placed cells (667,766 um2) and 41,938 um2 of repair cells (532
+delay cells, 8,687 um2), and the test clocks from the ``clk_core`` pad at
+3.262 ns insertion and 0.571 ns spread (slow corner). r12g's sign-off did not
+finish, and its folders were lost with the machine.
+
+Run r12h is a clean clone of commit edd3817 with ``make r12-signoff
+SIGNOFF_FLAGS=--record`` (8 threads). Its routing repeated r12g's (2,054,852
+um, the same ECO counts). Sign-off of ``amaryllis-r12`` ended **SIGNOFF FAIL**:
+28 checks passed, routing open on its ``tool:`` row, and ``clocks`` failed
+(25 of 27) on port skew in shift and capture at the slow corner::
+
+    fail port_skew/shift/slow_1p08V_125C/clk_core: 1.2731 ns (at most 1.2),
+      u_core.u_spi_slave.spi_miso$_DFF_NN0_/CLK at 4.108, mean 2.835;
+      1 of 53 port registers over
+
+The ``spi_miso`` register takes ``clk_core``'s falling edge through an
+inverter at its leaf, and the pad's output falls 0.3 ns later than it rises
+(1.293 ns at the slow corner). Every other figure of r12h's sign-off: setup
++0.832 ns (func) and +0.291 ns (shift and capture) at the slow corner, hold
++0.094 ns at the fast corner, power 64.41 mW typical with the clock tree at
+17.03 mW (release 1.1: 66.05 and 18.58 mW), IR drop 0.47% (5.68 mV), die
+6,165,488 um2, cells 667,766 um2 and macros 1,005,414 um2 in a core of
+3,176,483 um2 (52.67%), wire 2,062,590 um, hyperframe latencies 7 and 9
+cycles, LVS, DRC, antennas, bench 18 of 18 and gate-level simulation 24 of 24
+passed. The own checks did not run, since ``make r12-signoff`` stops at a
+failed sign-off.
+
+Commit a544221 adds ``flow/port_register_tap.tcl`` to the routed-database
+ECO: the inverter in front of the ``spi_miso`` register moves two clock
+buffers up its tree, 0.256 ns by the buffer arrivals and 65.5 um from its new
+driver (run ecotap, r12h's routed database, ECO only). The whole sign-off of
+that database and the own checks have not run.
+
+Releases 1.0 and 1.1 at commit edd3817 (clean10, clean11)
+---------------------------------------------------------
+
+Two clean clones ran ``make flow-final`` and then ``make eco-final`` (8
+threads, release 1.1's ECO after ``signoff run signoff/amaryllis.toml --only
+parasitics``, which it reads): clean11 at commit edd3817 and clean10 at commit
+28741d2, whose release 1.0 and 1.1 databases were shown equal to runs retry10
+and eco11 above. Byte for byte equal between the two (MD5, first 12 digits):
+release 1.0 base/6_final.odb 39c24e47972e, base/6_final.v 79509b6f0978,
+eco/6_final.odb bfbc29fecaec, eco/6_final.v 6247cecc3858, eco/6_final.def
+b4f0003b0e94; release 1.1 eco11/6_final.odb bf897fbb14e5, eco11/6_final.v
+55aaf63e2ebc. Their GDS, fill and sign-off were not compared in this run.

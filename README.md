@@ -58,20 +58,25 @@ runs/r12.rst, doc/specification.rst):
 ![routed chip, release 1.2 (run r12e)](runs/r12_layout.png)
 
 Release 1.2 is built but **not signed off** and not yet released. Its
-figures come from run r12e (runs/r12.rst), whose flow inputs are those of
-commit 87771cc, built in the working flow folder rather than from a clean
-checkout. Sign-off of `amaryllis-r12` on its final database ended SIGNOFF
-OPEN with 29 checks passed and routing open on its `tool:` row alone (setup
-+0.153 ns in shift and capture and +0.694 ns in func at the slow corner, hold
-+0.051 ns at the fast corner, IR drop 0.57%, DRC and LVS clean, bench 18 of
-18, gate-level simulation 24 of 24, mutants 93.3% and 85%), and every own
-check passed (`make r12-own-checks`: four-state, scan shift through the 16
-reordered chains, capture with routed delays at both corners, clock tree with
-clk_core at 3.347 ns and 0.344 ns, PHY slack and isolation, level outputs,
-the survivors' proofs, the floorplan check, the IR-drop points and the pad
-list of `make views12`). The targets of the recovery, against release 1.1 (run eco1), by
-`scripts/repair_report.py` and `scripts/r12_targets.py` on the extracted
-chips:
+newest figures come from run r12h (runs/r12.rst): a clean clone of commit
+edd3817 built with `make r12-signoff`. Sign-off of `amaryllis-r12` ended
+SIGNOFF FAIL with 28 checks passed, routing open on its `tool:` row, and
+`clocks` failed on port skew in shift and capture (the falling-edge `spi_miso`
+register 1.273 ns after the port registers' mean, against 1.2 ns). Setup
++0.832 ns (func) and +0.291 ns (shift, capture) at the slow corner, hold
++0.094 ns at the fast corner, power 64.41 mW with the clock tree at 17.03 mW,
+IR drop 0.47%, DRC, LVS and antennas clean, bench 18 of 18, gate-level
+simulation 24 of 24. Commit a544221 moves that register's clock inverter two
+buffers up its tree in the routed-database ECO (run ecotap); neither the
+sign-off of that database nor the own checks on r12h have run. The table
+below still gives run r12e's figures where r12h has none (repair area from
+run r12g's final database, 41,938 um2 of repair cells, 31,093 cells, test
+clocks 3.262 ns and 0.571 ns; die 2,483.04 um, 6,165,488 um2, 52.67% of the
+core; power 64.41 mW against 66.05 mW, met). Releases 1.0 and 1.1, rebuilt at
+commit edd3817 and at commit 28741d2, gave the same final databases and
+netlists byte for byte (runs/r12.rst).
+
+Run r12e's figures, for the record:
 
 | figure | release 1.1 | release 1.2 (r12e) | target | state |
 |---|---|---|---|---|
