@@ -6,20 +6,18 @@ export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR ?= /tmp
 export PYTHON_EXE ?= /opt/eda/bin/python3
 
-CONFIG = signoff/amaryllis.toml
+CONFIG = signoff/amaryllis-r12.toml
+DESIGN_JSON = r12/design.json
 SIGNOFF_THREADS ?= 8
 
 include flow/flow.mk
-include eco/eco.mk
 
-.PHONY: ci model cases bench xcheck check-function check-early check-floorplan \
-        place route signoff own-checks scan-shift capture-sim clock-tree phy-slack phy-isolation views phy-views \
-        equiv-survivors check-level-outputs check-level-outputs-cases clean
+.PHONY: ci model cases bench xcheck check-function signoff own-checks scan-shift capture-sim clock-tree \
+        phy-slack phy-isolation views phy-views equiv-survivors check-level-outputs check-level-outputs-cases clean
 
 # The test command of the README: every check that a landing must pass
-# The flow part runs release 1.2's flow through global placement.
-ci: model xcheck check-function eco-check-function check-level-outputs-cases r12-place r12-check-early \
-    r12-check-floorplan
+# The flow part runs the flow through global placement.
+ci: model xcheck check-function check-level-outputs-cases r12-place r12-check-early r12-check-floorplan
 
 # Reference model self-test and the directed cases it generates
 model:
@@ -30,7 +28,7 @@ cases:
 
 # Chip testbench on the RTL, as signoff builds it
 bench:
-	bash tests/run_bench.sh
+	DESIGN_JSON=$(DESIGN_JSON) bash tests/run_bench.sh
 
 # Four-state simulation: no control output unknown after reset
 xcheck:
@@ -38,45 +36,25 @@ xcheck:
 
 # Lock, design, bench, coverage and mutants on the RTL
 check-function:
-	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants \
+	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants,faults \
 	  --out build/signoff/function
 
-# The same on release 1.1's patched copy
-eco-check-function: eco-src
-	signoff run signoff/amaryllis-eco.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants \
-	  --out build/signoff/eco-function
+# Whole chip from a clean checkout: flow to GDS, sign-off, then the project's own checks
+signoff: r12-signoff
 
-# Synthesis through global placement
-place: flow-place
-
-# Constraints and taps on the placed database
-check-early:
-	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --early $(FLOW_RESULTS)/3_place.odb \
-	  --out build/signoff/early
-
-# Floorplan and scan targets on the placed database and the flow's settings
-check-floorplan:
-	$(PYTHON_EXE) scripts/check_floorplan.py --odb $(FLOW_RESULTS)/3_place.odb
-
-route: flow-route
-
-# Whole sign-off on the routed chip, then the project's own checks
-signoff: flow-final phy-views
-	signoff run $(CONFIG) -j $(SIGNOFF_THREADS)
-	$(MAKE) own-checks
-
-# Targets that the sign-off command does not measure
-own-checks: xcheck scan-shift capture-sim clock-tree phy-slack phy-isolation equiv-survivors \
-            check-level-outputs check-level-outputs-cases
-	$(PYTHON_EXE) scripts/check_floorplan.py --odb $(FINAL_RESULTS)/6_final.odb
+own-checks: r12-own-checks
 
 # Mutant survivors with no effect at the pins, proved equal to the RTL; the second
-# mutation of each case matters and must be found different
+# mutation of each case matters and must be found different. framer_outputs proves on
+# the receive chain what the downlink miter assumes.
+EQUIV = build/equiv
 equiv-survivors:
-	python3 tests/equiv/run_equiv.py downlink_load
-	python3 tests/equiv/run_equiv.py downlink_load --mutation phase --expect different
-	python3 tests/equiv/run_equiv.py request_sync
-	python3 tests/equiv/run_equiv.py request_sync --mutation one_flop --expect different
+	python3 tests/equiv/run_equiv.py downlink_load_11 --out $(EQUIV)
+	python3 tests/equiv/run_equiv.py downlink_load_11 --mutation phase --expect different --out $(EQUIV)
+	python3 tests/equiv/run_equiv.py framer_outputs --out $(EQUIV)
+	python3 tests/equiv/run_equiv.py framer_outputs --mutation read_every_cycle --expect different --out $(EQUIV)
+	python3 tests/equiv/run_equiv.py request_sync --out $(EQUIV)
+	python3 tests/equiv/run_equiv.py request_sync --mutation one_flop --expect different --out $(EQUIV)
 
 # alarm, spi_irq_n and tick_10ms each from one flop through buffers or an inverter,
 # which their multicycle paths in the SDC rely on
@@ -145,53 +123,4 @@ phy-views:
 clean:
 	rm -rf build/flow build/signoff build/bench
 
-# Release 1.1: a functional ECO on release 1.0's routed chip
-# eco/rtl.patch and eco/tests.patch apply to a copy of the RTL and bench in
-# build/eco/src, which eco/design.json names. Files there change only where
-# their content does, so the later steps redo only what a patch changed.
-ECO_SRC = build/eco/src
-.PHONY: eco-src eco-bench eco-bench-base eco-equiv-survivors
-eco-src:
-	rm -rf $(ECO_SRC).new
-	mkdir -p $(ECO_SRC).new
-	cp -r rtl tb design.json $(ECO_SRC).new/
-	cd $(ECO_SRC).new && patch -s -p1 --no-backup-if-mismatch < $(CURDIR)/eco/rtl.patch
-	if [ -s eco/tests.patch ]; then \
-	  cd $(ECO_SRC).new && patch -s -p1 --no-backup-if-mismatch < $(CURDIR)/eco/tests.patch; fi
-	mkdir -p $(ECO_SRC)
-	rsync -rc --delete $(ECO_SRC).new/ $(ECO_SRC)/
-	rm -rf $(ECO_SRC).new
-
-# Release 1.1's survivors on its RTL copy: 25 in the downlink load enable, whose
-# load also clears word_error_q, and 27 in the unchanged SPI request synchroniser.
-# framer_outputs proves on the receive chain what the first miter assumes.
-ECO_EQUIV = build/eco/equiv
-eco-equiv-survivors: eco-src
-	python3 tests/equiv/run_equiv.py downlink_load_11 --out $(ECO_EQUIV)
-	python3 tests/equiv/run_equiv.py downlink_load_11 --mutation phase --expect different --out $(ECO_EQUIV)
-	python3 tests/equiv/run_equiv.py framer_outputs --out $(ECO_EQUIV)
-	python3 tests/equiv/run_equiv.py framer_outputs --mutation read_every_cycle --expect different --out $(ECO_EQUIV)
-	python3 tests/equiv/run_equiv.py request_sync --rtl-root $(ECO_SRC) --out $(ECO_EQUIV)
-	python3 tests/equiv/run_equiv.py request_sync --rtl-root $(ECO_SRC) --mutation one_flop --expect different \
-	  --out $(ECO_EQUIV)
-
-# The ECO's bench on its RTL copy (make eco-bench RUNS="test=slips")
-eco-bench: eco-src
-	DESIGN_JSON=eco/design.json BENCH_BUILD=build/eco/bench bash tests/run_bench.sh $(RUNS)
-
-# The ECO's bench on release 1.0's RTL, where every run in BASE_RUNS judges
-# the new downlink rules and must fail
-ECO_BASE = build/eco/base
-BASE_RUNS = test=codeerr test=slips
-eco-bench-base:
-	rm -rf $(ECO_BASE)/src
-	mkdir -p $(ECO_BASE)/src
-	cp -r rtl tb $(ECO_BASE)/src/
-	cd $(ECO_BASE)/src && patch -s -p1 --no-backup-if-mismatch < $(CURDIR)/eco/tests.patch
-	sed 's#build/eco/src/#$(ECO_BASE)/src/#' eco/design.json > $(ECO_BASE)/design.json
-	DESIGN_JSON=$(ECO_BASE)/design.json BENCH_BUILD=$(ECO_BASE)/bench \
-	  bash tests/run_bench.sh $(BASE_RUNS) | tee $(ECO_BASE)/runs.txt || true
-	grep -q "^total [0-9.]* s, \([0-9][0-9]*\) of \1 runs failed$$" $(ECO_BASE)/runs.txt
-
-include eco/eco_signoff.mk
 include r12/r12.mk

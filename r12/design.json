@@ -1,40 +1,40 @@
 {
   "top": "amaryllis_chip",
   "files": [
-    "build/eco/src/rtl/amaryllis_pkg.sv",
-    "build/eco/src/rtl/synchroniser.sv",
-    "build/eco/src/rtl/reset_synchroniser.sv",
-    "build/eco/src/rtl/clock_gate.sv",
-    "build/eco/src/rtl/clock_mux.sv",
-    "build/eco/src/rtl/sram_1p_512x16.sv",
-    "build/eco/src/rtl/sram_1p_256x16.sv",
-    "build/eco/src/rtl/sram_1p_256x32.sv",
-    "build/eco/src/rtl/sram_2p_512x32.sv",
-    "build/eco/src/rtl/serdes_phy.sv",
-    "build/eco/src/rtl/clock_reset.sv",
-    "build/eco/src/rtl/spi_slave.sv",
-    "build/eco/src/rtl/reg_file.sv",
-    "build/eco/src/rtl/irq_ctrl.sv",
-    "build/eco/src/rtl/rx_elastic_buffer.sv",
-    "build/eco/src/rtl/rx_comma_align.sv",
-    "build/eco/src/rtl/dec_8b10b.sv",
-    "build/eco/src/rtl/rx_framer.sv",
-    "build/eco/src/rtl/tx_framer.sv",
-    "build/eco/src/rtl/enc_8b10b.sv",
-    "build/eco/src/rtl/iq_downlink.sv",
-    "build/eco/src/rtl/iq_uplink.sv",
-    "build/eco/src/rtl/cw_engine.sv",
-    "build/eco/src/rtl/l1_alarms.sv",
-    "build/eco/src/rtl/startup_fsm.sv",
-    "build/eco/src/rtl/hdlc_rx.sv",
-    "build/eco/src/rtl/hdlc_tx.sv",
-    "build/eco/src/rtl/hdlc_queue.sv",
-    "build/eco/src/rtl/eth_queue.sv",
-    "build/eco/src/rtl/eth_link_rx.sv",
-    "build/eco/src/rtl/eth_link_tx.sv",
-    "build/eco/src/rtl/rmii_mac.sv",
-    "build/eco/src/rtl/amaryllis_core.sv",
-    "build/eco/src/rtl/amaryllis_chip.sv"
+    "rtl/amaryllis_pkg.sv",
+    "rtl/synchroniser.sv",
+    "rtl/reset_synchroniser.sv",
+    "rtl/clock_gate.sv",
+    "rtl/clock_mux.sv",
+    "rtl/sram_1p_512x16.sv",
+    "rtl/sram_1p_256x16.sv",
+    "rtl/sram_1p_256x32.sv",
+    "rtl/sram_2p_512x32.sv",
+    "rtl/serdes_phy.sv",
+    "rtl/clock_reset.sv",
+    "rtl/spi_slave.sv",
+    "rtl/reg_file.sv",
+    "rtl/irq_ctrl.sv",
+    "rtl/rx_elastic_buffer.sv",
+    "rtl/rx_comma_align.sv",
+    "rtl/dec_8b10b.sv",
+    "rtl/rx_framer.sv",
+    "rtl/tx_framer.sv",
+    "rtl/enc_8b10b.sv",
+    "rtl/iq_downlink.sv",
+    "rtl/iq_uplink.sv",
+    "rtl/cw_engine.sv",
+    "rtl/l1_alarms.sv",
+    "rtl/startup_fsm.sv",
+    "rtl/hdlc_rx.sv",
+    "rtl/hdlc_tx.sv",
+    "rtl/hdlc_queue.sv",
+    "rtl/eth_queue.sv",
+    "rtl/eth_link_rx.sv",
+    "rtl/eth_link_tx.sv",
+    "rtl/rmii_mac.sv",
+    "rtl/amaryllis_core.sv",
+    "rtl/amaryllis_chip.sv"
   ],
   "inc": [],
   "clocks": [
@@ -67,15 +67,15 @@
   "bench": {
     "top": "amaryllis_tb",
     "files": [
-      "build/eco/src/tb/link_code_pkg.sv",
-      "build/eco/src/tb/phy_bench_pkg.sv",
-      "build/eco/src/tb/cm_bench_pkg.sv",
-      "build/eco/src/tb/rec_peer.sv",
-      "build/eco/src/tb/spi_host.sv",
-      "build/eco/src/tb/rmii_peer.sv",
-      "build/eco/src/tb/ul_iq_source.sv",
-      "build/eco/src/tb/dl_iq_monitor.sv",
-      "build/eco/src/tb/amaryllis_tb.sv"
+      "tb/link_code_pkg.sv",
+      "tb/phy_bench_pkg.sv",
+      "tb/cm_bench_pkg.sv",
+      "tb/rec_peer.sv",
+      "tb/spi_host.sv",
+      "tb/rmii_peer.sv",
+      "tb/ul_iq_source.sv",
+      "tb/dl_iq_monitor.sv",
+      "tb/amaryllis_tb.sv"
     ],
     "inc": [],
     "data": [

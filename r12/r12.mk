@@ -1,13 +1,13 @@
-# Release 1.2: release 1.1's RTL through the whole flow on its own outline
+# Release 1.2: the RTL through the whole flow on its own outline
 
 R12_THREADS ?= 8
 R12_WORK = build/r12/flow
-R12_VARS = FLOW_WORK=$(R12_WORK) FLOW_CONFIG=flow/config_r12.mk FLOW_RTL=$(ECO_SRC)/rtl \
+R12_VARS = FLOW_WORK=$(R12_WORK) FLOW_CONFIG=flow/config_r12.mk FLOW_RTL=rtl \
   FLOW_THREADS=$(R12_THREADS)
 R12_RESULTS = $(R12_WORK)/results/ihp-sg13g2/amaryllis
 
 .PHONY: r12-place r12-cts r12-grt r12-final
-r12-place r12-cts r12-grt r12-final: r12-%: eco-src
+r12-place r12-cts r12-grt r12-final: r12-%:
 	$(MAKE) --no-print-directory flow-$* $(R12_VARS)
 
 # Supply source points of the IR-drop check
@@ -29,10 +29,10 @@ r12-power:
 
 # Final database, sign-off and own checks
 # The flow runs again only where the final files are missing or the content of the
-# RTL copy, the constraints or the flow's scripts and settings changed.
-R12_INPUTS = $(ECO_SRC)/rtl/*.sv constraints/*.sdc flow/*.mk flow/*.tcl flow/*.py views/serdes_phy*
+# RTL, the constraints or the flow's scripts and settings changed.
+R12_INPUTS = rtl/*.sv constraints/*.sdc flow/*.mk flow/*.tcl flow/*.py views/serdes_phy*
 .PHONY: r12-build r12-signoff r12-own-checks views12
-r12-build: eco-src
+r12-build:
 	@sum=$$(cat $(R12_INPUTS) | md5sum | cut -d' ' -f1); \
 	if [ -f $(R12_RESULTS)/eco/6_final.gds ] && [ "$$(cat $(R12_RESULTS)/eco/inputs.md5 2>/dev/null)" = "$$sum" ]; then \
 	  echo "release 1.2 database up to date ($$sum)"; \
@@ -40,20 +40,20 @@ r12-build: eco-src
 	  $(MAKE) --no-print-directory r12-final && echo "$$sum" > $(R12_RESULTS)/eco/inputs.md5; \
 	fi
 
-r12-signoff: eco-src r12-build phy-views
+r12-signoff: r12-build phy-views
 	signoff run signoff/amaryllis-r12.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory r12-own-checks
 
-# The own checks on release 1.2's RTL copy and database
+# The own checks on release 1.2's RTL and database
 # With the chains in release 1.2's order, 512 candidates of the capture search left
 # the RMII sent toggle's crossing without a source change, so 1,024 are tried.
 R12_MAKE = $(MAKE) --no-print-directory $(R12_VARS)
-r12-own-checks: eco-src
-	XCHECK_BUILD=$(CURDIR)/build/r12/xcheck sh scripts/xcheck.sh $(ECO_SRC)
+r12-own-checks:
+	XCHECK_BUILD=$(CURDIR)/build/r12/xcheck sh scripts/xcheck.sh
 	SCAN_BUILD=$(CURDIR)/build/r12/scan $(R12_MAKE) scan-shift
 	CAPTURE_BUILD=$(CURDIR)/build/r12/capture CAPTURE_CANDIDATES=1024 $(R12_MAKE) capture-sim
 	$(R12_MAKE) clock-tree phy-slack phy-isolation check-level-outputs check-level-outputs-cases
-	$(MAKE) --no-print-directory eco-equiv-survivors
+	$(MAKE) --no-print-directory equiv-survivors
 	$(PYTHON_EXE) scripts/check_floorplan.py --odb $(R12_RESULTS)/eco/6_final.odb --config flow/config_r12.mk
 	$(MAKE) --no-print-directory r12-power views12
 

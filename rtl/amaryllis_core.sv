@@ -137,6 +137,7 @@ module amaryllis_core
   logic [7:0]  rx_hfn;
   logic [11:0] rx_bfn;
   logic        rx_code_error;
+  logic        dl_burst_mute;
 
   // Transmit link
   logic        tx_bf_start;
@@ -564,6 +565,8 @@ module amaryllis_core
     .rx_word_index (rx_word_index),
     .rx_hf_start   (rx_hf_start),
     .rx_hf_sync    (rx_hf_sync),
+    .rx_code_error (rx_code_error),
+    .burst_mute    (dl_burst_mute),
     .dl_iq_data    (dl_iq_data),
     .dl_iq_valid   (dl_iq_valid),
     .dl_iq_frame   (dl_iq_frame),
@@ -652,6 +655,7 @@ module amaryllis_core
     .rx_los            (phy_rx_los),
     .rx_enable         (phy_rx_enable),
     .rx_hf_sync        (rx_hf_sync),
+    .rx_hf_start       (rx_hf_start),
     .rx_code_error     (rx_code_error),
     .rx_l1_valid       (rx_l1_valid),
     .rx_l1_inband      (rx_l1_inband),
@@ -664,6 +668,7 @@ module amaryllis_core
     .received_l1       (received_l1),
     .tx_l1_bits        (tx_l1_bits),
     .alarm             (alarm),
+    .burst_mute        (dl_burst_mute),
     .irq_los           (irq_los),
     .irq_lof           (irq_lof),
     .irq_rai           (irq_rai),

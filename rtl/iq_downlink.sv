@@ -6,6 +6,9 @@
 // toggle flop, so the latency is the same at every link-up. The forwarded
 // clock runs on through a link datapath reset (rst_n, SOFT_RESET[1]), which
 // clears the outputs where it falls, so that reset never cuts a pulse short.
+// Release 1.1: a word with a code error flagged on one of its codes leaves
+// with data 0 in its usual slot (word mute), and while the alarm unit's burst
+// mute is on every slot leaves with valid, frame and data 0.
 module iq_downlink (
   input  logic        clk,
   input  logic        rst_host_n,
@@ -16,6 +19,8 @@ module iq_downlink (
   input  logic [3:0]  rx_word_index,
   input  logic        rx_hf_start,
   input  logic        rx_hf_sync,
+  input  logic        rx_code_error,
+  input  logic        burst_mute,
 
   output logic [15:0] dl_iq_data,
   output logic        dl_iq_valid,
@@ -27,6 +32,7 @@ module iq_downlink (
   logic load;
   logic out_gclk;
   logic word_ok;
+  logic word_error_q;
 
   // Forwarded clock
   // A wrong phase at a hyperframe start is corrected by holding dl_iq_clk
@@ -51,7 +57,19 @@ module iq_downlink (
   // In a link datapath reset word_ok is 0, so they clear where dl_iq_clk
   // next falls.
   assign load = dl_iq_clk & ~rx_hf_start;
-  assign word_ok = phased_q & rx_hf_sync & (rx_word_index != 4'd0);
+  assign word_ok = phased_q & rx_hf_sync & (rx_word_index != 4'd0) & ~burst_mute;
+
+  // Word mute
+  // rx_code_error follows each code by one cycle, so the code errors of the
+  // word that the output registers load next arrive in the two cycles since
+  // the last load. The flag gathers them and clears at each load.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_error_q <= 1'b0;
+    end else begin
+      word_error_q <= rx_code_error | (word_error_q & ~load);
+    end
+  end
 
   clock_gate u_out_gate (
     .clk         (clk),
@@ -66,7 +84,7 @@ module iq_downlink (
       dl_iq_valid <= 1'b0;
       dl_iq_frame <= 1'b0;
     end else begin
-      dl_iq_data <= word_ok ? rx_word : 16'd0;
+      dl_iq_data <= (word_ok & ~word_error_q) ? rx_word : 16'd0;
       dl_iq_valid <= word_ok;
       dl_iq_frame <= word_ok & (rx_word_index == 4'd1);
     end

@@ -2,6 +2,8 @@
 // Every source is a one-cycle pulse that sets its status bit, and writing one
 // to a bit clears it. When a set and a clear meet in one cycle the set wins, so
 // no event is lost.
+// Release 1.1: once spi_irq_n changes it holds for two cycles, since the
+// board is given two clk_core cycles to read it (a multicycle path).
 module irq_ctrl #(
   parameter int SOURCES = 14
 ) (
@@ -19,6 +21,8 @@ module irq_ctrl #(
   logic [SOURCES-1:0] status_q;
   logic [SOURCES-1:0] status_keep;
   logic               irq_n_q;
+  logic               irq_n_next;
+  logic               irq_n_held_q;
 
   assign status_keep = status_clear ? (status_q & ~status_clear_mask) : status_q;
 
@@ -31,11 +35,20 @@ module irq_ctrl #(
   end
 
   // Interrupt pin
+  // A status bit set and cleared in consecutive cycles would give a pulse one
+  // cycle long. The pin changes at most once in two cycles instead, and
+  // follows the status in the cycle after the hold.
+  assign irq_n_next = ~|(status_q & irq_enable);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       irq_n_q <= 1'b1;
+      irq_n_held_q <= 1'b0;
     end else begin
-      irq_n_q <= ~|(status_q & irq_enable);
+      if (!irq_n_held_q) begin
+        irq_n_q <= irq_n_next;
+      end
+      irq_n_held_q <= ~irq_n_held_q & (irq_n_next != irq_n_q);
     end
   end
 

@@ -2,6 +2,9 @@
 // more code errors in one hyperframe period, local LOF from missing hyperframe
 // sync, and the remote bits from the received Z.130 word. The unit also builds
 // the transmitted L1 bits, the alarm pin and the alarm interrupt pulses.
+// Release 1.1: the 16th code error of a window also starts the downlink burst
+// mute, which ends at the first hyperframe start received after a window with
+// fewer than 16 code errors.
 module l1_alarms (
   input  logic       clk,
   input  logic       rst_n,
@@ -10,6 +13,7 @@ module l1_alarms (
   input  logic       rx_los,
   input  logic       rx_enable,
   input  logic       rx_hf_sync,
+  input  logic       rx_hf_start,
   input  logic       rx_code_error,
 
   // received Z.130 word
@@ -28,6 +32,7 @@ module l1_alarms (
   output logic [4:0] received_l1,
   output logic [4:0] tx_l1_bits,
   output logic       alarm,
+  output logic       burst_mute,
 
   // interrupt pulses
   output logic       irq_los,
@@ -72,6 +77,18 @@ module l1_alarms (
       end else if (rx_code_error & ~error_count[4]) begin
         error_count <= error_count + 5'd1;
       end
+    end
+  end
+
+  // Downlink burst mute
+  // error_count[4] is set from the cycle after the 16th code error of the
+  // window until the window ends, and code_los holds whether the last whole
+  // window had 16 or more. Hyperframe sync and the alarms are left alone.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      burst_mute <= 1'b0;
+    end else begin
+      burst_mute <= error_count[4] | (burst_mute & ~(rx_hf_start & ~code_los));
     end
   end
 

@@ -313,6 +313,7 @@ module amaryllis_tb;
   bit powered = 1'b0;
   bit tick_armed = 1'b0;
   bit table_written = 1'b0;
+  real reset_end_ns = 0.0;
 
   task automatic chip_reset();
     phy_bench_pkg::pll_lock = 1'b1;
@@ -333,6 +334,7 @@ module amaryllis_tb;
     phy_bench_pkg::cdr_lock = 1'b0;
     wait_cycles(20);
     rst_n = 1'b1;
+    reset_end_ns = $realtime;
     wait_cycles(30);
     u_dl.armed = 1'b1;
     u_rmii.armed = 1'b1;
@@ -351,6 +353,7 @@ module amaryllis_tb;
   `include "amaryllis_tb_spec_runs.svh"
   `include "amaryllis_tb_runs.svh"
   `include "amaryllis_tb_mutant_runs.svh"
+  `include "amaryllis_tb_code_runs.svh"
 
   initial begin
     #1;
@@ -360,6 +363,7 @@ module amaryllis_tb;
     case (test_name)
       "ulphase", "ulfull", "testmode": watchdog_cycles = 60000;
       "comma", "rate614", "workload": watchdog_cycles = 200000;
+      "codeerr": watchdog_cycles = 150000;
       "cm", "resets": watchdog_cycles = 400000;
       default: watchdog_cycles = 320000;
     endcase
@@ -375,6 +379,7 @@ module amaryllis_tb;
       "resets": run_resets();
       "ulfull": run_ulfull();
       "testmode": run_testmode();
+      "codeerr": run_codeerr();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();

@@ -470,6 +470,9 @@
   // rx_clk off frequency, a rate change and a cdr_lock drop in mid-traffic
   task automatic run_slips();
     int slips_before;
+    // Release 1.1: the rate changes are judged from the line and slot records
+    line_recording = 1'b1;
+    slot_recording = 1'b1;
     chip_reset();
     u_ul.sending = 1'b1;
     bring_up(1'b1, 0, 0);

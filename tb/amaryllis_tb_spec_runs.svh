@@ -14,21 +14,14 @@
 
   // The far end switches its rate in mid-hyperframe, so the chip decodes
   // noise. It keeps sync until the K28.5 is missing at two expected places in
-  // a row, and until then every slot reaches the FPGA as usual with words
-  // that are not defined. The last strobe is that of X=255 in the hyperframe
-  // after the last one whose K28.5 was received. At 1228.8 Mbit/s sync falls
-  // before W=15 of that frame is loaded, so its slot has valid low.
+  // a row. Release 1.1 judges the slots by the word and burst mute rules
+  // (judge_rate_switch) in place of release 1.0's last strobe at X=255 of the
+  // hyperframe after the last one received.
   task automatic rate_switch_words(bit far_end_wide, int offset_bits, int start_hfn);
     bit chip_wide = !far_end_wide;
     real switch_ns;
     real last_mark_ns = -1.0;
-    real edge0_ns = 0.0;
-    real last_strobe_ns;
-    int noise_before = dl_noise_frames;
-    int whole_noise_frames = 0;
-    int words_from_first = 0;
-    int words_after_last = 0;
-    int noise_frames;
+    int last_tag = -1;
 
     reg_write(REG_IRQ_STATUS, '1);
     reg_write(REG_CODE_ERRORS, 0);
@@ -37,6 +30,11 @@
     dl_watch = 1'b1;
     dl_noise_expected = 1'b1;
     wait_cycles(4 * 32);
+    // Release 1.1: the codes flagged after the switch must lie clear of a
+    // window end, so that the window of the 16th is known
+    while (cycles_since_reset($realtime) % LOS_WINDOW < LOS_WINDOW_MARGIN
+           || cycles_since_reset($realtime) % LOS_WINDOW > LOS_WINDOW - 300)
+      wait_cycles(8);
     u_rec.stop();
     rec_timing(far_end_wide);
     u_rec.start(far_end_wide, offset_bits, start_hfn, 100);
@@ -50,12 +48,10 @@
     foreach (u_rec.mark_time_of_sequence[tag])
       if (u_rec.mark_time_of_sequence[tag] < switch_ns && u_rec.mark_time_of_sequence[tag] > last_mark_ns) begin
         last_mark_ns = u_rec.mark_time_of_sequence[tag];
-        edge0_ns = u_rec.edge0_of_sequence[tag];
+        last_tag = tag;
       end
     check(last_mark_ns > 0.0, "rate switch: no K28.5 received before the switch");
-    check(dl_watch_strobes.size() > 256, $sformatf("rate switch: %0d frame strobes recorded, more than a hyperframe expected",
-                                                   dl_watch_strobes.size()));
-    if (last_mark_ns <= 0.0 || dl_watch_strobes.size() < 2)
+    if (last_mark_ns <= 0.0)
       return;
 
     // Slot structure through the switch: a strobe every 32 cycles, 15 words each
@@ -65,32 +61,9 @@
                        dl_watch_strobes[i - 1], dl_watch_strobes[i]));
         break;
       end
-    last_strobe_ns = dl_watch_strobes[dl_watch_strobes.size() - 1];
-    foreach (dl_watch_words[i]) begin
-      if (dl_watch_words[i] >= dl_watch_strobes[0])
-        words_from_first++;
-      if (dl_watch_words[i] > last_strobe_ns)
-        words_after_last++;
-    end
-    check_equal(words_from_first, 15 * dl_watch_strobes.size() - (chip_wide ? 1 : 0),
-                "rate switch: valid downlink words from the first frame strobe");
-    check_equal(words_after_last, chip_wide ? 13 : 14, "rate switch: valid downlink words after the last frame strobe");
-
-    // Sync falls at the second missing K28.5, so the last strobe is that of
-    // X=255 in the hyperframe after the last one received
-    check_equal(u_rec.cycles_between(edge0_ns, last_strobe_ns), 2 * HYPERFRAME - 32 + IQ_LATENCY,
-                "rate switch: cycles from the last received hyperframe's cycle 0 to the last downlink frame strobe");
-
-    // Frames strobed more than 20 cycles after the switch hold only noise, and
-    // one frame strobed around it may mix both. The scoreboard matched every
-    // frame before it against the far end's words.
-    foreach (dl_watch_strobes[i])
-      if (dl_watch_strobes[i] > switch_ns + 20.0 * period_ns)
-        whole_noise_frames++;
-    noise_frames = dl_noise_frames - noise_before;
-    check(noise_frames == whole_noise_frames || noise_frames == whole_noise_frames + 1,
-          $sformatf("rate switch: %0d downlink frames differ from the far end's words, %0d or %0d expected",
-                    noise_frames, whole_noise_frames, whole_noise_frames + 1));
+    // Release 1.1: words, valid and frame of every slot from hyperframe N's
+    // first word through the loss of sync
+    judge_rate_switch(last_tag, chip_wide, switch_ns);
 
     // The host sees the interval as code errors while sync was held
     reg_expect(REG_IRQ_STATUS, 32'h2040, 32'h2040, "IRQ_STATUS code errors and sync lost after the rate switch");

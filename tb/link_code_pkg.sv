@@ -195,6 +195,26 @@ package link_code_pkg;
     return decoded;
   endfunction
 
+  // A code as the chip's decoder takes it: flagged when it is no code at the
+  // running disparity, which then follows its sub-blocks whatever they hold
+  typedef struct packed {
+    logic flagged;
+    logic rd;
+    logic [7:0] data;
+  } received_t;
+
+  function automatic received_t receive_8b10b(input logic [9:0] code, input bit rd);
+    logic [10:0] entry;
+    received_t received;
+    if (!decode_ready)
+      build_decode_table();
+    entry = decode_table[rd][code];
+    received.flagged = !entry[10];
+    received.rd = code_disparity(code, rd);
+    received.data = entry[7:0];
+    return received;
+  endfunction
+
   localparam logic [7:0] K28_5 = 8'hBC;
   localparam logic [7:0] D16_2 = 8'h50;
   localparam logic [9:0] COMMA_NEGATIVE = 10'b0101111100;

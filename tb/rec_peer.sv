@@ -33,6 +33,33 @@ module rec_peer (
   int drop_commas = 0;
   int code_errors_to_send = 0;
 
+  // Codes put on the line in place of the encoded ones, by position
+  // ((HFN * 256 + X) * 16 + W) * 2 + byte. The first two are no codes that
+  // end with the running disparity set by their four-block: that of the far
+  // end, or the opposite one, so that a later good code is flagged too.
+  localparam int FAULT_KEEP_RD = 1;
+  localparam int FAULT_FLIP_RD = 2;
+  localparam int FAULT_OTHER_DATA = 3;
+  localparam int FAULT_COMMA_HEAD = 4;
+  localparam int FAULT_COMMA_TAIL = 5;
+  int faults[int];
+
+  // The chip's decoder as the line makes it, while line_model is set:
+  // flagged codes in order (hyperframe sequence and code index), IQ words
+  // with a flagged code and words that decode to another value, both by
+  // sequence * 4096 + 16 * X + W
+  bit line_model = 1'b0;
+  bit line_rd = 1'b0;
+  int flag_sequences[$];
+  int flag_indices[$];
+  bit flagged_words[int];
+  logic [15:0] received_words[int];
+
+  // Copy of the PHY model's receive queue, so that the bench knows every
+  // word that reaches rx_data
+  int unsigned line_queue[$];
+  int offset_of_sequence[int];
+
   // Bit stream cut into rx_data words; mark_position is the first bit of a
   // hyperframe comma in bit_buffer, or -1
   logic [31:0] bit_buffer = '0;
@@ -172,6 +199,48 @@ module rec_peer (
     return value;
   endfunction
 
+  // Faulty codes. The D21 and D10 six-blocks next to an all-ones or
+  // all-zeros four-block make no comma with any neighbour; the comma pair
+  // puts a K28.5 three bits after the code boundary.
+  function automatic logic [9:0] fault_code(int kind, logic [7:0] data, bit rd_in, bit rd_out);
+    case (kind)
+      FAULT_KEEP_RD: return {rd_out ? 4'b1111 : 4'b0000, 6'b010101};
+      FAULT_FLIP_RD: return {rd_out ? 4'b0000 : 4'b1111, 6'b010101};
+      FAULT_COMMA_HEAD: return {4'b1111, 6'b100101};
+      FAULT_COMMA_TAIL: return {rd_out ? 4'b1111 : 4'b0000, 6'b101010};
+      default: begin
+        for (int b = 0; b < 8; b++) begin
+          logic [10:0] coded = encode_8b10b(data ^ (8'd1 << b), 1'b0, rd_in);
+          if (coded[10] == rd_out)
+            return coded[9:0];
+        end
+        return 10'd0;
+      end
+    endcase
+  endfunction
+
+  function automatic void model_decoder(logic [9:0] code, bit changed);
+    int hyperframe = (x == 0 && w == 0 && byte_index == 0) ? hf_sequence + 1 : hf_sequence;
+    int slot = hyperframe * 4096 + 16 * x + w;
+    received_t received = receive_8b10b(code, line_rd);
+    line_rd = received.rd;
+    if (received.flagged) begin
+      flag_sequences.push_back(hyperframe);
+      flag_indices.push_back((16 * x + w) * (wide ? 2 : 1) + byte_index);
+      flagged_words[slot] = 1'b1;
+      corrupted_frames[hfn * 256 + x] = 1'b1;
+    end else if (changed) begin
+      logic [15:0] value = received_words.exists(slot) ? received_words[slot] : word_now;
+      value[8 * byte_index +: 8] = received.data;
+      received_words[slot] = value;
+    end
+  endfunction
+
+  function automatic void start_line_model();
+    line_rd = rd;
+    line_model = 1'b1;
+  endfunction
+
   // Next code on the line; code_is_comma is set for the hyperframe's K28.5
   bit code_is_comma = 1'b0;
 
@@ -179,6 +248,8 @@ module rec_peer (
     logic [7:0] data;
     bit k = 1'b0;
     logic [9:0] code;
+    bit rd_before;
+    int key;
 
     code_is_comma = 1'b0;
     if (byte_index == 0) begin
@@ -196,6 +267,7 @@ module rec_peer (
         k = 1'b1;
       code_is_comma = 1'b1;
     end
+    rd_before = rd;
     {rd, code} = encode_8b10b(data, k, rd);
     // 111100 0101 is no code, and makes no comma with its neighbours
     if (code_errors_to_send > 0 && w != 0) begin
@@ -203,6 +275,13 @@ module rec_peer (
       code = 10'b1010001111;
       corrupted_frames[hfn * 256 + x] = 1'b1;
     end
+    key = ((hfn * 256 + x) * 16 + w) * 2 + byte_index;
+    if (faults.exists(key)) begin
+      code = fault_code(faults[key], data, rd_before, rd);
+      corrupted_frames[hfn * 256 + x] = 1'b1;
+    end
+    if (line_model)
+      model_decoder(code, faults.exists(key));
 
     byte_index++;
     if (byte_index == (wide ? 2 : 1)) begin
@@ -256,6 +335,7 @@ module rec_peer (
     entry = {22'd0, word};
     if (mark_position >= 0 && mark_position < 10) begin
       entry = entry | phy_bench_pkg::RX_MARK | (mark_tag << 16);
+      offset_of_sequence[mark_tag] = mark_position;
       mark_position = -1;
     end else if (mark_position >= 10) begin
       mark_position -= 10;
@@ -263,6 +343,7 @@ module rec_peer (
     bit_buffer = bit_buffer >> 10;
     bit_count -= 10;
     phy_bench_pkg::rx_words.push_back(entry);
+    line_queue.push_back(entry);
   endfunction
 
   // Cycle 0 of a marked hyperframe
@@ -438,8 +519,10 @@ module rec_peer (
     while (phy_bench_pkg::rx_words.size() < feed_depth) begin
       if (running)
         push_word();
-      else
+      else begin
         phy_bench_pkg::rx_words.push_back(0);
+        line_queue.push_back(0);
+      end
     end
     while (phy_bench_pkg::mark_tags.size() > 0) begin
       automatic int unsigned tag = phy_bench_pkg::mark_tags.pop_front();
@@ -465,12 +548,14 @@ module rec_peer (
     bit_count = offset_bits;
     mark_position = -1;
     phy_bench_pkg::rx_words.delete();
+    line_queue.delete();
     running = 1'b1;
   endtask
 
   task automatic stop();
     running = 1'b0;
     phy_bench_pkg::rx_words.delete();
+    line_queue.delete();
   endtask
 
   function automatic void clear_receive_counts();

@@ -9,9 +9,8 @@ miter whose inputs are constrained as the rest of the chip drives them, and
 asks SymbiYosys for an unbounded proof (abc pdr) that every output of the two
 stays equal from power-up. The survivor itself must be proved equal, and the
 second mutation of each case, which does matter, must show a difference.
-The RTL is read from rtl/ unless the case or --rtl-root names another copy
-(release 1.1's is build/eco/src, written by make eco-src).
-The framer_outputs case is no miter. It proves on release 1.1's receive chain,
+The RTL is read from rtl/ unless --rtl-root names another copy.
+The framer_outputs case is no miter. It proves on the receive chain,
 from the PHY and reset pins to the framer and the alarm unit, the properties
 that the downlink miter assumes of the framer's outputs, so "equal" there means
 that every assertion holds. Its mutation reads the elastic buffer every cycle
@@ -113,18 +112,11 @@ def request_sync_mutant(mutation, source):
 
 
 CASES = {
-    "downlink_load": {
-        "top": "iq_downlink_miter",
-        "rtl": ["rtl/clock_gate.sv", "rtl/iq_downlink.sv"],
-        "make": downlink_mutant,
-        "mutations": ["survivor", "phase"],
-    },
     "downlink_load_11": {
         "top": "iq_downlink_miter",
         "rtl": ["rtl/clock_gate.sv", "rtl/iq_downlink.sv"],
         "make": downlink_mutant,
         "mutations": ["survivor", "phase"],
-        "source": os.path.join("build", "eco", "src"),
         "defines": ["RELEASE_1_1"],
     },
     "framer_outputs": {
@@ -135,7 +127,6 @@ CASES = {
                 "rtl/l1_alarms.sv"],
         "make": framer_chain,
         "mutations": ["as_built", "read_every_cycle"],
-        "source": os.path.join("build", "eco", "src"),
     },
     "request_sync": {
         "top": "spi_slave_miter",
