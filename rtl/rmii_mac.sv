@@ -143,10 +143,13 @@ module rmii_mac (
   logic sent_toggle_q;
 
   // Pin registers
+  // Carrier sense resets high, so that RX_WAIT, the state after every reset, sees
+  // two real low samples of rmii_crs_dv before it arms: a frame already on the
+  // pins when the reset ends is ignored to its end.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      crs_dv_q <= 1'b0;
-      crs_dv_last_q <= 1'b0;
+      crs_dv_q <= 1'b1;
+      crs_dv_last_q <= 1'b1;
       rxd_q <= '0;
     end else begin
       crs_dv_q <= rmii_crs_dv;

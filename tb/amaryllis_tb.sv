@@ -354,6 +354,7 @@ module amaryllis_tb;
   `include "amaryllis_tb_runs.svh"
   `include "amaryllis_tb_mutant_runs.svh"
   `include "amaryllis_tb_code_runs.svh"
+  `include "amaryllis_tb_rmii_runs.svh"
 
   initial begin
     #1;
@@ -364,7 +365,8 @@ module amaryllis_tb;
       "ulphase", "ulfull", "testmode": watchdog_cycles = 60000;
       "comma", "rate614", "workload": watchdog_cycles = 200000;
       "codeerr": watchdog_cycles = 150000;
-      "cm", "resets": watchdog_cycles = 400000;
+      "cm": watchdog_cycles = 400000;
+      "resets": watchdog_cycles = 700000;
       default: watchdog_cycles = 320000;
     endcase
     case (test_name)
@@ -376,7 +378,10 @@ module amaryllis_tb;
       "ulphase": run_ulphase();
       "cw": run_cw();
       "cm": run_cm();
-      "resets": run_resets();
+      "resets": begin
+        run_resets();
+        run_rmiireset();
+      end
       "ulfull": run_ulfull();
       "testmode": run_testmode();
       "codeerr": run_codeerr();

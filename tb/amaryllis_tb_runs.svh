@@ -1014,23 +1014,23 @@
     wait_cycles(HYPERFRAME);
     steady_check("before the soft resets", 1'b1);
 
-    // RMII domain: one frame per trial, its SFD at a later time against the
-    // soft-reset write each trial, from before the write takes effect to after
-    // the reset ends. A frame whose SFD comes in the reset is lost, and it may
-    // leave an error count behind; a later one is taken. The next trial's
-    // reset clears the queues, so a frame is known taken from ETH_RMII_RX,
-    // which the reset clears too, and frames cut on the link are not judged.
+    // RMII domain: one frame per trial, its carrier rising at a later time
+    // against the soft-reset write each trial, from before the write takes
+    // effect to after the reset ends. A frame whose carrier rises before the
+    // reset ends is ignored to its end and counted nowhere; a later one is
+    // taken. The next trial's reset clears the queues, so a frame is known
+    // taken from ETH_RMII_RX, which the reset clears too, and frames cut on
+    // the link are not judged.
     eth_drops_allowed = 1'b1;
     eth_cuts_allowed = 1'b1;
-    for (int k = 0; k < 20; k++) begin
+    for (int k = 0; k < 24; k++) begin
       byte unsigned frame[$] = ethernet_frame(64, 500 + k);
       real carrier_ns = 0.0;
       fork
         reg_write(REG_SOFT_RESET, 32'h8);
         begin
-          // the write's last sclk edge comes 2805 ns after its start, and the
-          // SFD dibit 31 rmii_ref_clk cycles after the carrier
-          #(2805.0 - 620.0 - 80.0 + 20.0 * k);
+          // the write's last sclk edge comes 2805 ns after its start
+          #(2805.0 - 80.0 + 20.0 * k);
           fork
             u_rmii.send(frame, 48);
             begin
@@ -1040,11 +1040,11 @@
           join
         end
       join
-      access_ns.push_back(carrier_ns + 31 * 20.0 - u_spi.last_edge_ns);
+      access_ns.push_back(carrier_ns - u_spi.last_edge_ns);
       eth_to_link_expected.push_back(frame);
       reg_read(REG_ETH_RMII_RX);
-      check(read_value[15:0] <= 1, $sformatf("ETH_RMII_RX counts %0d frames for one sent", read_value[15:0]));
-      arrived.push_back(read_value[15:0] == 1);
+      check(read_value == 0 || read_value == 1, $sformatf("ETH_RMII_RX read 0x%08h for one frame sent", read_value));
+      arrived.push_back(read_value == 1);
     end
     wait_cycles(HYPERFRAME / 2);
     eth_drops_allowed = 1'b0;

@@ -13,6 +13,11 @@ module rmii_peer (
   real output_delay_ns = 6.0;
   bit sending = 1'b0;
 
+  // Data byte on the pins, -1 outside the data, and the time each data byte
+  // of the last frame appeared
+  int byte_on_pins = -1;
+  real byte_start_ns[$];
+
   // Transmit record
   received_frame frames[$];
   logic [1:0] dibits[$];
@@ -37,6 +42,7 @@ module rmii_peer (
   // data runs from the destination address through the FCS
   task automatic send(byte unsigned data[$], int idle_after = 48, int cut_after_bytes = -1, int carrier_zeros = 0);
     sending = 1'b1;
+    byte_start_ns.delete();
     // carrier before the preamble, as a PHY may give it
     for (int d = 0; d < carrier_zeros; d++)
       drive(1'b1, 2'b00);
@@ -49,9 +55,15 @@ module rmii_peer (
     foreach (data[i]) begin
       if (cut_after_bytes >= 0 && i >= cut_after_bytes)
         break;
-      for (int d = 0; d < 4; d++)
+      for (int d = 0; d < 4; d++) begin
         drive(1'b1, data[i][2 * d +: 2]);
+        if (d == 0) begin
+          byte_on_pins = i;
+          byte_start_ns.push_back($realtime);
+        end
+      end
     end
+    byte_on_pins = -1;
     for (int d = 0; d < idle_after; d++)
       drive(1'b0, 2'b00);
     sending = 1'b0;
