@@ -36,8 +36,9 @@ proc on_sites { x } {
 }
 
 # SerDes PHY
-# It stands against the east core edge with its analog pins level with the middle of
-# its eight pads, so each analog net runs straight out to its pad.
+# It stands 50 um in from the east core edge, so that its keep-out ends at the core
+# edge and the core ring outside it stays clear, with its analog pins level with the
+# middle of its eight pads, so each analog net runs straight out to its pad.
 set phy [find_macro u_phy]
 lassign [macro_size $phy] phy_width phy_height
 set pad_y 0.0
@@ -48,7 +49,8 @@ foreach name $pads {
   set pad_y [expr { $pad_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
 }
 set pad_y [expr { $pad_y / [llength $pads] }]
-set phy_x [expr { $core_x0 + floor(($core_x1 - $phy_width - $core_x0) / $site_width) * $site_width }]
+set keep_out_um 50.0
+set phy_x [expr { $core_x0 + floor(($core_x1 - $keep_out_um - $phy_width - $core_x0) / $site_width) * $site_width }]
 set phy_y [on_rows [expr { $pad_y - $phy_height / 2.0 }]]
 place_macro -macro_name [$phy getName] -location [list $phy_x $phy_y] -orientation R0 -exact
 
@@ -121,13 +123,16 @@ foreach inst [concat $queues [list $cw_tx $cw_rx $hdlc_tx $hdlc_rx]] {
 
 # PHY keep-out
 # No standard cell may lie within 50 um of the PHY, so this blockage is hard.
-set keep_out [expr { int(50.0 * $dbu) }]
+set keep_out [expr { int($keep_out_um * $dbu) }]
 set box [$phy getBBox]
-odb::dbBlockage_create $block \
-  [expr { max([$core xMin], [$box xMin] - $keep_out) }] \
-  [expr { max([$core yMin], [$box yMin] - $keep_out) }] \
-  [expr { min([$core xMax], [$box xMax] + $keep_out) }] \
-  [expr { min([$core yMax], [$box yMax] + $keep_out) }]
+set ko_x0 [expr { [$box xMin] - $keep_out }]
+set ko_y0 [expr { [$box yMin] - $keep_out }]
+set ko_x1 [expr { [$box xMax] + $keep_out }]
+set ko_y1 [expr { [$box yMax] + $keep_out }]
+if { $ko_x0 < [$core xMin] || $ko_y0 < [$core yMin] || $ko_x1 > [$core xMax] || $ko_y1 > [$core yMax] } {
+  utl::error FLW 102 "The PHY keep-out leaves the core"
+}
+odb::dbBlockage_create $block $ko_x0 $ko_y0 $ko_x1 $ko_y1
 
 # PHY routing blockages
 # Signals stay off the PHY except at its pin strips (5 um on the west edge, 6 um on the
@@ -145,14 +150,13 @@ foreach layer {TopMetal1 TopMetal2} {
 
 # Keep-out routing blockages
 # Metal1 to Metal5 are blocked over the keep-out, so no signal passes the PHY. The west
-# band keeps a Metal3 lane level with the signal pins, whose dead end at the PHY draws
-# no other net. The grid's layers are cut in the pdn step.
-set ko_x0 [expr { max([$core xMin], [$box xMin] - $keep_out) }]
-set ko_y0 [expr { max([$core yMin], [$box yMin] - $keep_out) }]
-set ko_x1 [expr { min([$core xMax], [$box xMax] + $keep_out) }]
-set ko_y1 [expr { min([$core yMax], [$box yMax] + $keep_out) }]
+# band keeps a Metal3 lane level with the signal pins and the east band one level with
+# the analog pins. Each lane ends at the PHY, so it draws no other net. The grid's
+# layers are cut in the pdn step.
 set pin_y0 [expr { [$box yMin] + int(175 * $dbu) }]
 set pin_y1 [expr { [$box yMin] + int(465 * $dbu) }]
+set analog_y0 [expr { [$box yMin] + int(30 * $dbu) }]
+set analog_y1 [expr { [$box yMin] + int(610 * $dbu) }]
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   set layer_obj [$tech findLayer $layer]
   odb::dbObstruction_create $block $layer_obj $ko_x0 [$box yMax] $ko_x1 $ko_y1
@@ -160,7 +164,10 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   if { $layer == "Metal3" } {
     odb::dbObstruction_create $block $layer_obj $ko_x0 [$box yMin] [$box xMin] $pin_y0
     odb::dbObstruction_create $block $layer_obj $ko_x0 $pin_y1 [$box xMin] [$box yMax]
+    odb::dbObstruction_create $block $layer_obj [$box xMax] [$box yMin] $ko_x1 $analog_y0
+    odb::dbObstruction_create $block $layer_obj [$box xMax] $analog_y1 $ko_x1 [$box yMax]
   } else {
     odb::dbObstruction_create $block $layer_obj $ko_x0 [$box yMin] [$box xMin] [$box yMax]
+    odb::dbObstruction_create $block $layer_obj [$box xMax] [$box yMin] $ko_x1 [$box yMax]
   }
 }

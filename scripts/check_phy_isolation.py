@@ -325,13 +325,11 @@ def main():
                 f"{components[PHY][3]} in the DEF")
 
     # Keep-out
-    # The flow's keep-out ends at the core edge, where the core ring and the pads begin.
-    if core.empty():
-        give_up(f"no rows in {args.def_file}")
+    # The whole 50 um box is judged, inside the core or not, core ring and pads included.
     margin = round(KEEP_OUT_UM * per_um)
-    keep_out = phy_box.enlarged(margin, margin) & core
+    keep_out = phy_box.enlarged(margin, margin)
     ring = kdb.Region(keep_out) - kdb.Region(phy_box)
-    print(f"      keep-out {KEEP_OUT_UM:.0f} um within the core: {point_text(keep_out, dbu)} to "
+    print(f"      keep-out {KEEP_OUT_UM:.0f} um: {point_text(keep_out, dbu)} to "
           f"({um(keep_out.right, dbu):.2f}, {um(keep_out.top, dbu):.2f})")
 
     cells = [(name, box) for name, _, box in instances(top, keep_out, lambda name: name != PHY_MASTER
