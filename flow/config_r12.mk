@@ -26,6 +26,13 @@ export TEST_CLOCK_TCL = $(PROJECT_DIR)/flow/test_clock_balance.tcl
 # one placement (runs/r12.rst).
 export SCAN_RESTITCH_TCL = $(PROJECT_DIR)/flow/scan_restitch.tcl
 export SCAN_BAND = 120
+# The spi_miso register takes the falling edge through an inverter at its leaf, and
+# sign-off found it 1.273 ns after the port registers' mean in shift and capture
+# (run r12h) and 1.457 ns after it on the repaired floorplan (run r12j, untapped),
+# against at most 1.2 ns, so after the tree that inverter moves up its tree.
+export PORT_REGISTER_TAP_TCL = $(PROJECT_DIR)/flow/port_register_tap.tcl
+export PORT_TAP_PINS = u_core.u_spi_slave.spi_miso?_DFF_NN0_/CLK
+export PORT_TAP_GAIN = 0.4
 
 # Routed-database ECO
 # The fanout trees name each buffer's output net as the buffer, which the final
@@ -35,9 +42,3 @@ export ECO_RENAME_NETS = 1
 # came out up to 0.29 ns late (run r12e), so the ECO takes buffers out in front of
 # the late muxes first.
 export TEST_CLOCK_TRIM_TCL = $(PROJECT_DIR)/flow/test_clock_trim.tcl
-# The spi_miso register takes the falling edge through an inverter at its leaf, and
-# sign-off found it 1.273 ns after the port registers' mean in shift and capture,
-# against at most 1.2 ns (run r12h), so the ECO moves that inverter up its tree.
-export PORT_REGISTER_TAP_TCL = $(PROJECT_DIR)/flow/port_register_tap.tcl
-export PORT_TAP_PINS = u_core.u_spi_slave.spi_miso?_DFF_NN0_/CLK
-export PORT_TAP_GAIN = 0.25

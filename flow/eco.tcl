@@ -61,9 +61,6 @@ foreach net [$block getNets] {
 if { [info exists ::env(TEST_CLOCK_TRIM_TCL)] } {
   source $::env(TEST_CLOCK_TRIM_TCL)
 }
-if { [info exists ::env(PORT_REGISTER_TAP_TCL)] } {
-  source $::env(PORT_REGISTER_TAP_TCL)
-}
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental

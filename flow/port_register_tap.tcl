@@ -1,4 +1,4 @@
-# Port register tap on the routed chip
+# Port register tap after the clock tree
 
 # A port register that takes the falling edge of its clock does so through an inverter
 # at its leaf, and the clk_core pad's output falls 0.3 ns later than it rises at the
@@ -7,7 +7,8 @@
 # (run r12h). Each clock pin in PORT_TAP_PINS, or the input of the inverter that drives
 # it alone, moves up its tree one clock buffer at a time, onto the net in front of that
 # buffer, until the buffers left behind add up to PORT_TAP_GAIN ns at the slow corner.
-# The wires of the changed nets are routed again with the rest of the ECO.
+# This runs before routing: in the routed-database ECO the incremental route of the
+# tapped net crossed an SRAM on Metal5 and left a short to VSS (run r12j).
 
 proc tap_arrival { pin } {
   set vertex [lindex [sta::Pin_vertices $pin] 0]
@@ -35,6 +36,9 @@ proc tap_driver { net } {
   }
   return [lindex $drivers 0]
 }
+
+# The path iterators read arrivals that only a report brings up to date
+report_worst_slack -max
 
 set tap_gain 0.25
 if { [info exists ::env(PORT_TAP_GAIN)] } {

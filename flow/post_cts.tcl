@@ -64,6 +64,10 @@ if { [info exists ::env(SCAN_RESTITCH_TCL)] } {
   source $::env(SCAN_RESTITCH_TCL)
 }
 estimate_parasitics -placement
+if { [info exists ::env(PORT_REGISTER_TAP_TCL)] } {
+  source $::env(PORT_REGISTER_TAP_TCL)
+  estimate_parasitics -placement
+}
 repair_timing_helper
 
 # Hold at the input pads
