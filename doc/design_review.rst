@@ -97,8 +97,8 @@ names the check that now covers each finding.
      - sign-off timing (setup +1.189 ns, ``func``, slow corner), own script
        ``scripts/clock_tree_report.tcl`` (SRAM pins 0.90 to 1.07 ns early)
    * - R9
-     - Reading one hyperframe of control words over SPI takes about 205 us,
-       three hyperframes, so the store was overwritten under the host.
+     - Reading one hyperframe of control words over SPI takes about 411 us,
+       six hyperframes, so the store was overwritten under the host.
      - low
      - The host freezes the last complete half and the chip writes the
        other.
@@ -179,7 +179,7 @@ names the check that now covers each finding.
        test=cw keeps its checks, whose outcome does not change. The header of
        ``eco/tests.patch`` lists both.
      - bench runs test=slips and test=cw on the 1.1 copy; test=slips fails
-       on release 1.0's RTL (``make eco-bench-base``)
+       on release 1.0's RTL (``make eco-bench-base`` at commit 5d772da)
    * - E3
      - Dropping hyperframe sync on a burst of errors would free the comma
        aligner and the transmit retime, so a false comma in noise would move
@@ -199,8 +199,8 @@ names the check that now covers each finding.
      - ``signoff/amaryllis-eco.toml`` names its own ``eco/design.json``,
        whose RTL and bench are the patched copy in ``build/eco/src``, and its
        ``files.synth`` is that copy synthesised alone.
-     - sign-off of ``amaryllis-eco`` (function checks in ``make ci``, whole
-       run in ``make eco-signoff``, runs/eco1.rst)
+     - sign-off of ``amaryllis-eco`` (``make eco-signoff`` at commit
+       5d772da, runs/eco1.rst)
    * - E5
      - Importing the fan-in cones of a new synthesis would duplicate logic
        such as the decoder, because a new synthesis shares no net names with

@@ -308,7 +308,9 @@ word, and the bits above it are 0. At 614.4 Mbit/s only the low byte exists.
      - stored only
 
 The transmitted HFN and BFN are those of the hyperframe being received, so
-the chip's frame numbering follows the far end. The transmitted L1 bits are
+the chip's frame numbering follows the far end. Without sync the chip sends
+the last HFN and BFN that it received, in every hyperframe until sync
+returns. The transmitted L1 bits are
 ``L1_TX[0]`` as reset request, ``L1_TX[2]`` as SDI, local LOS, local LOF, and
 RAI = local LOS or local LOF.
 
@@ -373,7 +375,11 @@ shows the state and every change sets ``IRQ_STATUS[0]``.
        ``CTRL.RATE_AUTO`` the rate toggles after every 4 hyperframe periods
        (32,768 cycles) without sync, counted from entry to B, and a rate that
        reached sync is kept when the link falls back to B. Without
-       ``RATE_AUTO``, and in state A, the rate is ``CTRL.RATE``.
+       ``RATE_AUTO``, and in state A, the rate is ``CTRL.RATE``. The count
+       runs from entry to B with ``RATE_AUTO`` at 0 as well, so
+       ``RATE_AUTO`` set in B toggles the rate when the count next reaches a
+       multiple of 32,768 cycles. A ``CTRL.RATE`` written while ``RATE_AUTO``
+       is 1 is taken once ``RATE_AUTO`` is cleared or the link returns to A.
      - C at hyperframe sync
    * - C, protocol setup
      - 2
@@ -452,7 +458,8 @@ At 1228.8 Mbit/s the IQ word is the received 16-bit word. At 614.4 Mbit/s it
 is the received byte in ``dl_iq_data[7:0]`` and ``dl_iq_data[15:8]`` is 0.
 Valid words appear only while the receive framer holds hyperframe sync and
 after its first hyperframe start. Data is 0 whenever valid is 0.
-``dl_iq_clk`` starts after the chip reset and keeps running through a
+``dl_iq_clk`` first rises by the third ``clk_core`` edge after ``rst_n`` rises
+and keeps running through a
 ``SOFT_RESET[1]``, in which valid, frame and data fall where it next falls.
 
 Hyperframe sync is lost only at the second K28.5 in a row that is missing
@@ -666,10 +673,17 @@ chip sends ``ul_iq_data[7:0]``.
 
 The marked word goes into slot W=1 of a transmit basic frame and the rest
 follow in order. The FPGA's frame may have any phase against the transmit
-frame, because the 32-entry FIFO holds a word for up to 36 cycles before its
-slot. A stream starts only when three words are in the FIFO. A frame that is
-not 15 words long, a FIFO overflow or a word missing when its slot comes sets
-``IRQ_STATUS[12]``. The FIFO then drops words up to the next mark and the
+frame. A stream starts only when three words are in the FIFO, and its marked
+word then waits for the next W=1 slot. From the three-word start, the
+two-flop pointer synchroniser and up to one basic frame of waiting, a word is
+held for up to 40 cycles at the worst phase. After the stream restarts on a
+mark after an error (an FPGA frame without its idle slot, for example), the
+mark waits one basic frame more, so a word is held for up to 66 cycles until
+the next restart or reset of the FIFO. The uplink delay can therefore grow by
+one basic frame after an error. A frame that is not 15 words long, a FIFO
+overflow or a word missing when its slot comes sets ``IRQ_STATUS[12]``. A
+stream that stops after a whole frame sets it once, at the first W=1 slot that
+finds no frame, so the FPGA must stream without pause. The FIFO then drops words up to the next mark and the
 slots without a word carry 0. A frame that runs on past 15 words sets the bit
 at its sixteenth word, and the words after it are dropped without setting it
 again. The first W=1 slot that then finds no frame sets it once more. A mark
@@ -714,6 +728,11 @@ nibble only once both its dibits are in, so the toggling ``crs_dv`` at the end
 of a frame, which RMII allows while the PHY's FIFO drains, is read correctly.
 A frame is stored only when its length is 64 to 1,522 bytes and its FCS is
 right. Frames go to queues 0 and 1 in turn.
+
+A frame already on the pins when ``rst_n``, ``SOFT_RESET[1]`` or
+``SOFT_RESET[3]`` ends is ignored to its end. A frame whose ``rmii_crs_dv``
+rises 200 ns or more after ``rst_n`` rises, or after the 16 cycles of those
+soft resets end, is received.
 
 ``tick_10ms`` and ``alarm``
 ---------------------------
@@ -778,7 +797,8 @@ then 32 clocks during which the word appears on ``spi_miso``.
 The chip reads word 0 of a read as soon as the address is complete, during
 the dummy byte, and word n+1 when word n starts shifting out. A value that
 changes later in the transfer is not seen until the next one. A write takes
-effect within 16 cycles (130 ns) after the last ``spi_sclk`` edge of its word.
+effect within 16 cycles (130 ns) after the rising ``spi_sclk`` edge that
+samples the last bit of its word.
 
 .. list-table:: SPI timing
    :header-rows: 1
@@ -881,11 +901,11 @@ saturate at their all-ones value.
      - 0x00000000
    * - 0x0020
      - ``HDLC_TX_DATA``
-     - W port
+     - W port, reads 0
      - none
    * - 0x0021
      - ``HDLC_TX_COMMIT``
-     - W
+     - W, reads 0
      - none
    * - 0x0022
      - ``HDLC_TX_STATUS``
@@ -897,7 +917,7 @@ saturate at their all-ones value.
      - 0x00000000
    * - 0x0024
      - ``HDLC_RX_RELEASE``
-     - W
+     - W, reads 0
      - none
    * - 0x0025
      - ``HDLC_COUNTERS``
@@ -1128,8 +1148,9 @@ instead of one.
        hyperframe
    * - ``HDLC_TX_STATUS`` (0x0022)
      - [8:0], [19:16], [24]
-     - free words (0 while 8 frames wait), frames waiting (0 to 8), busy
-       sending
+     - free words (256 less the words of waiting frames and of the words
+       written since the last commit, 0 while 8 frames wait), frames waiting
+       (0 to 8), busy sending
    * - ``HDLC_RX_STATUS`` (0x0023)
      - [0], [8:1], [19:9]
      - frame available, start word of the head frame in
@@ -1155,6 +1176,9 @@ instead of one.
    * - ``ETH_TX_COUNT`` (0x0034)
      - [15:0], [31:16]
      - frames sent on RMII, frames sent on the link
+
+In ``ETH_RMII_RX`` and ``ETH_LINK_RX`` a frame counts in one field, and a
+runt, oversize or code error counts there whatever its FCS.
 
 HDLC queues
 ~~~~~~~~~~~
@@ -1227,7 +1251,8 @@ Where requests meet
      - The queue goes first and the host waits at most one cycle. Words of
        frames waiting to be sent, or stored and not released, never change.
        Other words are not defined.
-   * - ``HDLC_TX_DATA`` written with the SRAM full (256 words in use)
+   * - ``HDLC_TX_DATA`` written with the SRAM full (256 words in use,
+       words written since the last commit included)
      - The word is discarded. The following commit is refused if it needs the
        word.
    * - ``HDLC_TX_COMMIT`` with 8 frames waiting
@@ -1313,6 +1338,9 @@ specified in test mode.
   not used.
 - ``dl_iq_data`` carries the scan outputs.
 - ``SOFT_RESET`` and ``cdr_lock`` reset no domain.
+- At 614.4 Mbit/s, where the elastic buffer's write side runs on
+  ``clk_core``, the buffer never starts, so nothing is received and no slip
+  is counted.
 - The SPI logic starts when ``rst_n`` rises, and ``spi_cs_n`` does not end a
   transfer, so each reset allows one transfer. The first rising ``clk_core``
   edge after ``rst_n`` rises takes the first bit of the command, and the

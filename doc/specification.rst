@@ -413,7 +413,8 @@ Control words and startup
 Every received control word goes into ``u_cw_rx_ram`` at ``{half, X}``, where
 the half changes after each complete hyperframe. A half counts as complete
 only when X=0 to 255 arrived while sync was held. A host read of one
-hyperframe over SPI takes about 205 us, three hyperframes, so the host
+hyperframe over SPI, 256 words of 32 bits after the command, address and dummy
+byte, takes 8,224 clocks at 20 MHz, about 411 us or six hyperframes, so the host
 freezes the last complete half and the engine keeps writing the other one.
 
 The engine builds each transmitted control word from the fields it generates
@@ -918,8 +919,9 @@ Placement
 The macros are placed by ``flow/macro_place.tcl`` on exact row and site
 positions, and none is rotated by 90 degrees.
 
-- The PHY stands against the east core edge with its analog pins level with
-  the middle of its eight pads, so each analog net runs straight out. The
+- The PHY stands 50 um in from the east core edge, so its keep-out ends at
+  the core edge and the core ring stays outside it. Its analog pins are level
+  with the middle of its eight pads, so each analog net runs straight out. The
   receive and transmit link logic sits directly west of its keep-out.
 - The four Ethernet SRAMs form a column 80 um in from the west core edge,
   centred between north and south. Each pair is an MX SRAM under an R0 one,
@@ -957,8 +959,8 @@ flow's slew or load margin. That gave 1,687 buffers (12,305 um2 against
 needs a buffer beside it. The data nets keep the trees that timing repair
 built.
 
-The PHY keep-out is 50 um on every side, cut at the core edge. The table
-gives what each layer may do there.
+The PHY keep-out is 50 um on every side and lies wholly inside the core. The
+table gives what each layer may do there.
 
 .. list-table:: PHY keep-out
    :header-rows: 1
@@ -971,7 +973,8 @@ gives what each layer may do there.
      - none
    * - Metal1 to Metal5
      - blocked, except a Metal3 lane in the west band level with the PHY's
-       west-edge signal pins
+       west-edge signal pins and one in the east band level with its analog
+       pins
      - blocked, except the pin strips (5 um on the west edge, 6 um on the
        east edge)
    * - TopMetal1
@@ -1023,9 +1026,11 @@ are the only sources, two of each on the west and on the east side.
 Static IR drop is at most 3% on each rail. The chip is one level, so the whole
 3% (36 mV at 1.2 V) is the core's, measured from the pads. The east pads also
 feed the PHY's digital pins, so the straps between them and the PHY's west
-edge carry the PHY's digital current as well as the link logic's. IR drop has
-not been measured yet, because it needs the workload bench's activity (see
-``signoff/pending``).
+edge carry the PHY's digital current as well as the link logic's. Sign-off
+measures 0.47% on VDD and 0.43% on VSS with the workload bench's activity
+(run r12h). The PHY's Liberty views carry supply pins but no power figure, so
+that figure leaves out the PHY's own digital current, for which the PHY team
+has given no figure.
 
 Clock tree
 ----------
