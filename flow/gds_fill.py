@@ -77,6 +77,12 @@ for inst in top.each_inst():
 if keep_out.is_empty():
     print("error: no serdes_phy instance in the layout")
     sys.exit(1)
+
+# The analog nets run east from the PHY to their pads, and no fill may lie beside them
+# there either, so the keep-out reaches the die edge over its own height.
+for box in list(keep_out.each()):
+    outline = box.bbox()
+    keep_out.insert(pya.Box(outline.right, outline.bottom, frame.bbox().right, outline.top))
 cells.merge()
 macros.merge()
 
