@@ -42,3 +42,6 @@ export ECO_RENAME_NETS = 1
 # came out up to 0.29 ns late (run r12e), so the ECO takes buffers out in front of
 # the late muxes first.
 export TEST_CLOCK_TRIM_TCL = $(PROJECT_DIR)/flow/test_clock_trim.tcl
+# A nand3_1 drove 374 um around the HDLC SRAMs at 2.778 ns, over the delay tables'
+# 2.507 ns at which sign-off stops, and no repair saw it (run r12k).
+export ECO_MAX_TRANSITION = 2.507

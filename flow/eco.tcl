@@ -64,6 +64,12 @@ if { [info exists ::env(TEST_CLOCK_TRIM_TCL)] } {
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+# The kit's input pins carry no transition limit, and sign-off holds them to the range
+# of their delay tables (2.507 ns at the slow corner), so the ECO can set that range as
+# a limit of its own.
+if { [info exists ::env(ECO_MAX_TRANSITION)] } {
+  set_max_transition $::env(ECO_MAX_TRANSITION) [current_design]
+}
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0
 
