@@ -62,18 +62,13 @@ views12: r12-build
 	$(R12_MAKE) views HANDOFF=build/handoff12
 
 # Repair cells, delay-cell classes and test-mode clock arrivals
-# repair-report measures release 1.1's chip and release 1.0 after the clock tree, the
-# baseline of runs/r12_baseline.rst; r12-repair-report measures release 1.2 at
-# R12_STAGE (4_cts on the placement estimate, or the final chip with its extraction).
+# r12-repair-report measures release 1.2 at R12_STAGE (4_cts on the placement estimate,
+# or the final chip with its extraction). Release 1.1's baseline, and the picture of
+# test-mode clock arrivals beside it, need release 1.1's database, which builds at
+# commit 5d772da (make repair-report and make r12-clock-picture there).
 REPAIR_REPORT = build/repair
 R12_STAGE ?= final
-.PHONY: repair-report r12-repair-report
-repair-report:
-	$(PYTHON_EXE) scripts/repair_report.py --odb $(ECO11_RESULTS)/6_final.odb --spef $(ECO11_RESULTS)/6_final.spef \
-	  --reference $(FLOW_RESULTS)/1_2_yosys.v --out $(REPAIR_REPORT)/eco11 --excerpt runs/r12_baseline.txt
-	$(PYTHON_EXE) scripts/repair_report.py --odb $(FLOW_RESULTS)/4_cts.odb --reference $(FLOW_RESULTS)/1_2_yosys.v \
-	  --out $(REPAIR_REPORT)/cts --excerpt runs/r12_baseline.txt --append
-
+.PHONY: r12-repair-report
 r12-repair-report:
 	if [ "$(R12_STAGE)" = final ]; then \
 	  $(PYTHON_EXE) scripts/repair_report.py --odb $(R12_RESULTS)/eco/6_final.odb --spef $(R12_RESULTS)/eco/6_final.spef \
@@ -84,32 +79,10 @@ r12-repair-report:
 	fi
 
 # The targets of the area recovery, release 1.2's final chip against release 1.1's
+# figures in runs/r12_baseline.txt
 .PHONY: r12-targets
 r12-targets:
-	python3 scripts/r12_targets.py $(REPAIR_REPORT)/eco11/repair_report.txt $(REPAIR_REPORT)/r12_final/repair_report.txt
-
-# Test-mode clock arrivals, release 1.1's chip against release 1.2's, in runs/r12_test_clocks.png
-# The EDA Python has no matplotlib, so the picture is drawn in a virtual
-# environment of its own under build/.
-R12_CLOCK_BEFORE ?= $(REPAIR_REPORT)/eco11
-R12_CLOCK_AFTER ?= $(REPAIR_REPORT)/r12_final
-R12_CLOCK_BEFORE_NAME ?= release 1.1 (eco1)
-R12_CLOCK_AFTER_NAME ?= release 1.2 (r12e)
-PLOT_VENV = build/plot_venv
-.PHONY: r12-clock-picture
-r12-clock-picture: $(PLOT_VENV)/bin/python
-	$(PYTHON_EXE) scripts/repair_report.py --odb $(ECO11_RESULTS)/6_final.odb --spef $(ECO11_RESULTS)/6_final.spef \
-	  --reference $(FLOW_RESULTS)/1_2_yosys.v --out $(R12_CLOCK_BEFORE) --jobs 2 --threads 2
-	$(PYTHON_EXE) scripts/repair_report.py --odb $(R12_RESULTS)/eco/6_final.odb --spef $(R12_RESULTS)/eco/6_final.spef \
-	  --reference $(R12_RESULTS)/base/1_2_yosys.v --out $(R12_CLOCK_AFTER) --jobs 2 --threads 2
-	$(PLOT_VENV)/bin/python scripts/clock_arrival_plot.py \
-	  --before $(R12_CLOCK_BEFORE)/shift_slow.txt $(R12_CLOCK_BEFORE)/shift_fast.txt \
-	  --after $(R12_CLOCK_AFTER)/shift_slow.txt $(R12_CLOCK_AFTER)/shift_fast.txt \
-	  --before-name "$(R12_CLOCK_BEFORE_NAME)" --after-name "$(R12_CLOCK_AFTER_NAME)" --out runs/r12_test_clocks.png
-
-$(PLOT_VENV)/bin/python:
-	python3 -m venv $(PLOT_VENV)
-	$(PLOT_VENV)/bin/pip install --quiet matplotlib==3.11.2
+	python3 scripts/r12_targets.py runs/r12_baseline.txt $(REPAIR_REPORT)/r12_final/repair_report.txt
 
 # Constraints, taps, floorplan and scan targets on release 1.2's placed database
 .PHONY: r12-check-early r12-check-floorplan
