@@ -43,5 +43,7 @@ export ECO_RENAME_NETS = 1
 # the late muxes first.
 export TEST_CLOCK_TRIM_TCL = $(PROJECT_DIR)/flow/test_clock_trim.tcl
 # A nand3_1 drove 374 um around the HDLC SRAMs at 2.778 ns, over the delay tables'
-# 2.507 ns at which sign-off stops, and no repair saw it (run r12k).
-export ECO_MAX_TRANSITION = 2.507
+# 2.507 ns at which sign-off stops, and no repair saw it (run r12k). The flow's own
+# extraction gave 2.49 ns, since sign-off scales its capacitance by 1.12 at the slow
+# corner, so the limit here is 2.507 / 1.12, rounded down.
+export ECO_MAX_TRANSITION = 2.2

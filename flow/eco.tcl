@@ -65,8 +65,8 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 # The kit's input pins carry no transition limit, and sign-off holds them to the range
-# of their delay tables (2.507 ns at the slow corner), so the ECO can set that range as
-# a limit of its own.
+# of their delay tables (2.507 ns at the slow corner), so the ECO can set a limit of its
+# own below that range.
 if { [info exists ::env(ECO_MAX_TRANSITION)] } {
   set_max_transition $::env(ECO_MAX_TRANSITION) [current_design]
 }
