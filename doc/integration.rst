@@ -908,14 +908,18 @@ Without it each 800 um window over the PHY holds a 360 x 640 um hole, and no
 fill around it can bring Activ or metal to the kit's 25% minimum. It draws no
 device, so sign-off treats the PHY as a black box, and its layout must be
 merged in before tape-out. The chip keeps 50 um clear
-around it on every layer except where its own nets land. No cell, fill or
-Metal1 to Metal5 route lies there, apart from a Metal3 lane to the west-edge
-signal pins and the TopMetal2 straps that reach its VDD and VSS.
-``make phy-isolation`` (``scripts/check_phy_isolation.py``) checks this on
-the final GDS. On run ``flow6`` it found no instance in the keep-out, no
-shape there other than the 37 wire shapes to the PHY's own signal pins and
-the straps that join its VDD and VSS, and each of the eight analog nets
-running only from its PHY pin to its own pad, on Metal2 to Metal4.
+around it on every layer except where its own nets land. The PHY stands
+50.4 um in from the east core edge, so the core ring and the pads lie outside
+that box. No cell, row, fill or Metal1 to Metal5 route lies there, apart from
+a Metal3 lane to the west-edge signal pins, one to the east-edge analog pins
+and the TopMetal2 straps that reach its VDD and VSS. No fill lies between the
+box and the east die edge over the box's height, where the analog nets run
+to their pads. ``make phy-isolation`` (``scripts/check_phy_isolation.py``)
+checks the whole 50 um box on the final GDS. On run ``r12l`` it found no
+instance in the box, no shape there other than the 37 wire shapes to the
+PHY's own signal pins and the straps that join its VDD and VSS, and each of
+the eight analog nets running only from its PHY pin to its own pad, on Metal2
+to Metal4.
 
 The PHY's timing at its core-side pins, from ``make phy-slack``
 (``scripts/phy_interface_slack.tcl``) on run ``flow6`` with the extracted
@@ -1040,16 +1044,18 @@ runs/eco1.rst. Setup slack is unchanged (+0.274 ns in ``shift`` and
 +0.070 ns to +0.073 ns, power from 66.00 mW to 66.05 mW, and the placed cells
 from 33,747 to 33,777.
 
-``make views11`` writes release 1.1's hand-off set into ``build/handoff11``,
-in the same form as release 1.0's below, from the ECO's database in
-``build/flow/results/ihp-sg13g2/amaryllis/eco11/``. ``make views`` still
-writes release 1.0's.
+Releases 1.0 and 1.1 build at commit 5d772da, where ``make views`` and
+``make views11`` write their hand-off sets. The checkout of today builds
+release 1.2 only.
 
 Release 1.2
 -----------
 
-Release 1.2 has release 1.1's function, pads, pad order and board duties. It
-is built again from synthesis on a smaller outline to recover area
+Release 1.2 has release 1.1's function, pads, pad order and board duties,
+with one repair: a frame already on the RMII pins when ``rst_n``,
+``SOFT_RESET[1]`` or ``SOFT_RESET[3]`` ends is ignored to its end, where
+release 1.1 took a false SFD in its data (:doc:`interface`, RMII). It is
+built again from synthesis on a smaller outline to recover area
 (runs/r12.rst), so the die, the pad and bond-pad positions and the scan chain
 order change.
 
@@ -1069,6 +1075,8 @@ order change.
   hop seldom needs hold delay. ``make views12`` writes release 1.2's order
   into ``build/handoff12/amaryllis_chip_scan_chains.txt``, and that list
   replaces release 1.1's.
+- The PHY stands 50.4 um in from the east core edge, so its analog nets run
+  about 50 um further to their pads, with no fill beside them.
 - In the test modes every register clocked from the ``clk_core`` pad now
   sees the clock within the insertion and spread limits of the pad (the
   domain trees had been up to 1.15 ns late in release 1.1), which the scan
@@ -1087,10 +1095,10 @@ misses with the extracted parasitics and routes the changed nets again. The
 flow writes the final report, netlist, SPEF and merged layout from the ECO's
 database, and the GDS is then made in three steps:
 
-1. The kit's ``sealring.py`` draws the seal ring around the 2,506.56 um die.
+1. The kit's ``sealring.py`` draws the seal ring around the 2,483.04 um die.
 2. ``flow/gds_fill.py`` moves the seal-ring shapes into the top cell. Where no
    cell stands (1.5 um clear of cells, 5 um inside the seal ring, never in the
-   PHY keep-out) it places 3.8 um Activ squares on a 4.6 um pitch crossed by
+   PHY keep-out or between it and the east die edge) it places 3.8 um Activ squares on a 4.6 um pitch crossed by
    GatPoly lines, and on Metal2 to Metal5 it places 1 um strips along each
    layer's routing direction, 0.7 um from the wires and off the macros and
    pads. It marks the keep-out with ``NoMetFiller``.
@@ -1100,10 +1108,10 @@ database, and the GDS is then made in three steps:
 The kit's own Activ filler is not used, because it takes over half an hour
 on this die, and its metal squares alone left Metal2 to Metal4 under 25% in
 the windows beside the PHY. The results are in
-``build/flow/results/ihp-sg13g2/amaryllis/eco/`` (the run before the ECO is
-in ``base/``), with the database in ``6_final.odb``. ``make views`` runs the
-flow first if the final database, netlist or GDS is missing, and then writes
-the hand-off set into ``build/handoff``.
+``build/r12/flow/results/ihp-sg13g2/amaryllis/eco/`` (the run before the ECO
+is in ``base/``), with the database in ``6_final.odb``. ``make views12``
+runs the flow first if the final database, netlist or GDS is missing, and
+then writes the hand-off set into ``build/handoff12``.
 
 .. list-table::
    :header-rows: 1

@@ -1027,8 +1027,8 @@ Static IR drop is at most 3% on each rail. The chip is one level, so the whole
 3% (36 mV at 1.2 V) is the core's, measured from the pads. The east pads also
 feed the PHY's digital pins, so the straps between them and the PHY's west
 edge carry the PHY's digital current as well as the link logic's. Sign-off
-measures 0.47% on VDD and 0.43% on VSS with the workload bench's activity
-(run r12h). The PHY's Liberty views carry supply pins but no power figure, so
+measures 0.45% on VDD and 0.39% on VSS with the workload bench's activity
+(run r12l). The PHY's Liberty views carry supply pins but no power figure, so
 that figure leaves out the PHY's own digital current, for which the PHY team
 has given no figure.
 
@@ -1104,7 +1104,14 @@ shift and capture at the slow corner (run r12e).
 
 The falling-edge ``spi_miso`` flop is placed beside the SPI transmit register
 rather than by its pad, so the SPI tree reaches it as an ordinary leaf. Its
-pad path then has half of the 50 ns ``spi_sclk`` period.
+pad path then has half of the 50 ns ``spi_sclk`` period. In shift and capture
+it takes ``clk_core``'s falling edge through an inverter at its leaf, and the
+pad's output falls about 0.3 ns later than it rises, so on release 1.2's
+placement it ended 1.457 ns after the port registers' mean against at most
+1.2 ns. After the tree, ``flow/port_register_tap.tcl`` moves that inverter's
+input up its tree one clock buffer at a time until the buffers left behind
+add up to 0.4 ns (three levels, 0.431 ns by the placement estimate), and
+sign-off then measures 1.088 ns (run r12l).
 
 Insertion from the pad is at most 3.5 ns and skew at most 0.6 ns at the slow
 corner over every register clocked from the ``clk_core`` pad, the downlink

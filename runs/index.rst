@@ -169,3 +169,50 @@ runs/release.rst.
      - 32,315, 52.1%
      - runs/r12.rst
 
+   * - r12h
+     - clean clone of edd3817, ``make r12-signoff`` (fanout trees, clock-gate
+       tap, 2,483.04 um)
+     - sealed and filled GDS, whole sign-off (failed on port skew)
+     - +0.291 / 0 (shift, capture); +0.832 (func)
+     - +0.094 (fast, all modes)
+     - 0
+     - clean
+     - 31,093, 52.7%
+     - runs/r12.rst
+   * - r12i
+     - clean clone of 5d772da (``spi_miso`` tap in the ECO)
+     - sealed and filled GDS, whole sign-off (failed on a stale pending row)
+     - +0.291 / 0 (shift, capture); +0.832 (func)
+     - +0.094 (fast, all modes)
+     - 0
+     - clean
+     - 31,094, 52.7%
+     - runs/r12.rst
+   * - r12j
+     - working folder, RMII repair and PHY 50.4 um in, tap in the ECO
+     - routed; ECO stopped (EST-0104), then a Metal5 short
+     - +0.63 (flow, before the ECO)
+     - +0.02 (flow, before the ECO)
+     - 0
+     - 2 after the ECO
+     - not measured
+     - runs/r12.rst
+   * - r12k
+     - r12j from the clock tree, tap after the tree
+     - sealed and filled GDS, sign-off stopped after electrical
+     - +0.62 (flow, global route)
+     - not measured
+     - 0
+     - clean
+     - not measured
+     - runs/r12.rst
+   * - r12m, r12l
+     - r12k's ECO again with a 2.2 ns slew limit (r12m); clean clone (r12l),
+       final database equal byte for byte
+     - sealed and filled GDS, whole sign-off, own checks (r12m)
+     - +0.650 / 0 (shift, capture); +0.522 (func)
+     - +0.084 (fast, all modes)
+     - 0
+     - clean
+     - 31,365, 52.8%
+     - runs/r12.rst
