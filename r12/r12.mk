@@ -46,12 +46,13 @@ r12-signoff: r12-build phy-views
 
 # The own checks on release 1.2's RTL and database
 # With the chains in release 1.2's order, 512 candidates of the capture search left
-# the RMII sent toggle's crossing without a source change, so 1,024 are tried.
+# the RMII sent toggle's crossing without a source change, and on the floorplan with
+# the PHY 50.4 um in 1,024 did too (run r12m), so 2,048 are tried.
 R12_MAKE = $(MAKE) --no-print-directory $(R12_VARS)
 r12-own-checks:
 	XCHECK_BUILD=$(CURDIR)/build/r12/xcheck sh scripts/xcheck.sh
 	SCAN_BUILD=$(CURDIR)/build/r12/scan $(R12_MAKE) scan-shift
-	CAPTURE_BUILD=$(CURDIR)/build/r12/capture CAPTURE_CANDIDATES=1024 $(R12_MAKE) capture-sim
+	CAPTURE_BUILD=$(CURDIR)/build/r12/capture CAPTURE_CANDIDATES=2048 $(R12_MAKE) capture-sim
 	$(R12_MAKE) clock-tree phy-slack phy-isolation check-level-outputs check-level-outputs-cases
 	$(MAKE) --no-print-directory equiv-survivors
 	$(PYTHON_EXE) scripts/check_floorplan.py --odb $(R12_RESULTS)/eco/6_final.odb --config flow/config_r12.mk

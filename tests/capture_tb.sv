@@ -7,7 +7,7 @@ module capture_tb;
   localparam int MAX_LENGTH = 1024;
   localparam int MAX_PATTERNS = 64;
   localparam int MAX_CROSSINGS = 512;
-  localparam int MAX_CANDIDATES = 1024;
+  localparam int MAX_CANDIDATES = 4096;
   localparam real PERIOD_NS = 40.0;
 
   logic        clk_core = 1'b0;
