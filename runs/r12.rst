@@ -438,3 +438,183 @@ release 1.0 base/6_final.odb 39c24e47972e, base/6_final.v 79509b6f0978,
 eco/6_final.odb bfbc29fecaec, eco/6_final.v 6247cecc3858, eco/6_final.def
 b4f0003b0e94; release 1.1 eco11/6_final.odb bf897fbb14e5, eco11/6_final.v
 55aaf63e2ebc. Their GDS, fill and sign-off were not compared in this run.
+
+The spi_miso tap on the clean clone (r12i)
+-------------------------------------------
+
+Run r12i is a clean clone of commit 5d772da with ``make r12-signoff
+SIGNOFF_FLAGS=--record`` (8 threads). The ECO moved the ``spi_miso``
+register's inverter two buffers up its tree (0.256 ns by the buffer
+arrivals, 65.5 um from its new driver), and sign-off's port skew in shift and
+capture fell to 1.041 ns. The run still ended **SIGNOFF FAIL**, on one line::
+
+    FAIL  clocks       27 of 28 items passed, 391 s
+            fail pending/*: nothing fails under the pending row amaryllis-r12:clocks: remove the row
+
+Every other check passed, with routing open on its ``tool:`` row, and the
+figures repeat r12h's (setup +0.832 ns in func and +0.291 ns in shift and
+capture, hold +0.094 ns, power 64.41 mW, IR drop 0.47%, 31,094 placed
+cells, 2,062,609 um of wire). The row went in commit ac43423. The own checks
+did not run on r12i.
+
+The PHY keep-out judged on the whole box (r12i)
+-----------------------------------------------
+
+``scripts/check_phy_isolation.py`` had intersected the 50 um box around the
+PHY with the core, and the PHY stood against the east core edge. Judged on
+the whole box, r12i's GDS fails three ways::
+
+    keep-out 50 um: (1723.60, 411.16) to (2183.60, 1151.16)
+    FAIL  cells              28 instances in the keep-out, sg13g2_IOPadAnalog at (2163.00, 603.38), ...
+    FAIL  signal layers      75 shapes of wires to the PHY's pins; others: Metal1 1, Via1 131, ...
+          1 nets in the DEF: u_core.u_iq_uplink.in_data_q[15]
+    FAIL  supply layers      shapes not joining the PHY's VDD or VSS: TopVia1 2128, TopMetal1 3, ...
+          nets in the DEF: VDD, VSS
+    PHY_ISOLATION FAIL (3 failed)
+
+Beside the core ring, the analog pads stood 29.4 um from the PHY and a
+signal net ran between the core edge and the pads. With the old check the
+same GDS passed (``keep-out 50 um within the core``, ending at x 2,133.60).
+
+RMII receive repair and PHY keep-out (r12j, r12k, r12l)
+------------------------------------------------------
+
+From commit d8a1137 the PHY stands 50.4 um in from the east core edge, so its
+keep-out lies inside the core and the macro placement stops if it does not.
+Metal1 to Metal5 are blocked over the east band, with a Metal3 lane level
+with the analog pins, and TopMetal1 and TopMetal2 too. From commit 8dcc7bb
+the RMII receiver's carrier-sense registers reset high (runs/index.rst has
+the bench side). Both change the layout, so release 1.2 was built again from
+synthesis in the working folder (run r12j, 8 threads). Global routing ended
+with no overflow and detailed routing with no violation (2,123,218 um).
+
+The ECO then stopped in ``repair_design`` right after the port register tap::
+
+    [INFO FLW-0333] u_core.u_spi_slave.spi_miso?_DFF_NN0_/CLK: 2 levels up, 0.264 ns by the buffer arrivals, 331.6 um from its new driver; ...
+    [ERROR EST-0104] inconsistent parasitics state
+
+Probes on r12j's routed database showed that the tap alone causes it: with no
+tap, or with the trim alone (which took no buffer out this time), the repairs
+ran, and in r12h and r12i the trim's ``remove_buffers`` had come first. With
+the estimate and the extraction loaded again after the tap, the ECO ran, but
+its detailed route kept two violations, a short on Metal5 where the tapped
+net crossed the HDLC receive SRAM::
+
+    violation type: Short
+        srcs: net:VSS net:clknet_2_2_0_u_core.clk_spi_regs
+        bbox = (1731.8800, 1568.4600) - (1732.0800, 1570.6600) on Layer Metal5
+
+The register sits just north of that SRAM and its inverter hangs on a branch
+net whose buffers stand by the SRAM's south-west corner. Without the tap
+(r12j's base, ``signoff --only clocks -D variant=base``) the register is
+1.457 ns after the port registers' mean in shift and capture. Commit e73712a
+moves the tap to the clock-tree stage, before routing, with a gain of 0.4 ns,
+and run r12k (the working folder from the clock tree on) took three levels::
+
+    [INFO FLW-0333] u_core.u_spi_slave.spi_miso?_DFF_NN0_/CLK: 3 levels up, 0.431 ns by the buffer arrivals, 294.4 um from its new driver; ...
+
+r12k's ECO routed with no violation. Its GDS then failed the PHY check on all
+eight analog nets (``touches 16 cells (metal4_fill_4)``): the fill script's
+keep-out ended at the core edge too, and its fill arrays lay beside the analog
+routes to the pads. Commit 7c56fce keeps fill out of the corridor from the
+keep-out to the east die edge, and on r12k's GDS made again the check passes::
+
+    keep-out 50 um: (1673.20, 411.16) to (2133.20, 1151.16)
+    pass  cells              0 instances in the keep-out
+    pass  signal layers      37 shapes of wires to the PHY's pins; others: none
+    pass  supply layers      shapes not joining the PHY's VDD or VSS: none
+    PHY_ISOLATION PASS
+
+Sign-off of the repaired layout (r12m, r12l)
+--------------------------------------------
+
+Sign-off of r12k failed electrical on one net's slew at the slow corner (5
+pins, worst 2.778 ns against the delay tables' 2.507 ns): a
+``sg13g2_nand3_1`` in the HDLC queue drives 374 um around the HDLC SRAMs.
+The flow's own extraction gives that pin 2.49 ns, and the kit's input pins
+carry no transition limit, so no repair had looked at it. Commit 9b348c6 set
+2.507 ns as the ECO's limit and commit d5a8bbd 2.2 ns (2.507 over sign-off's
+capacitance factor of 1.12). With 2.2 ns the ECO found 13 slew violations
+instead of 9 and inserted 18 buffers, but left this net as it was, and run
+r12m (the working folder's ECO and GDS again at d5a8bbd) reads 2.834 ns there.
+
+Run r12l is a clean clone: ``make r12-signoff SIGNOFF_FLAGS=--record`` from
+synthesis at commit ac43423, stopped in its ECO, and run again after pulling
+commits 7c56fce and d5a8bbd, which redid the ECO and GDS on its routed
+database. Its base and final databases equal r12k's and r12m's byte for byte
+(6_final.odb MD5 ec08a0b095f9 for both). Sign-off ended **SIGNOFF FAIL**, 29
+checks passed::
+
+    FAIL  electrical   25 of 28 items passed, 308 s
+            fail slew/func/slow_1p08V_125C: 4 pins over; worst _24435_/A_N 2.834 ns (at most 2.507), ...
+    OPEN  routing      5 of 6 items passed, 359 s
+    PASS  clocks       27 of 27 items passed, 548 s
+    SIGNOFF FAIL amaryllis-r12 (not signed off): 29 passed; failed: electrical; open: routing; ...
+
+The slew now stands in signoff/pending, and ``signoff run --only electrical``
+on r12m reads it as open. r12l wrote release 1.2's rows of runs/signoff.csv.
+The own checks ran on r12m (``make r12-own-checks`` and its steps by hand
+after the first failure).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r12h (commit edd3817)
+     - r12l (repaired)
+   * - setup, slow: ``func``; ``shift``, ``capture``
+     - +0.832; +0.291 ns
+     - +0.522; +0.650 ns
+   * - hold, fast, all modes
+     - +0.094 ns
+     - +0.084 ns
+   * - port skew, shift and capture
+     - 1.273 ns (failed)
+     - 1.088 ns
+   * - power, typical; clock tree
+     - 64.41; 17.03 mW
+     - 64.32; 17.28 mW
+   * - IR drop, VDD
+     - 0.47%
+     - 0.45% (5.44 mV)
+   * - placed cells; utilisation
+     - 31,093; 52.67%
+     - 31,365; 52.81%
+   * - wire
+     - 2,062,590 um
+     - 2,128,182 um
+   * - repair cells (r12g and r12m)
+     - 41,938 um2
+     - 47,125 um2 (802 delay cells)
+   * - test clocks from the pad, slow (r12g and r12m)
+     - 3.262 ns, spread 0.571 ns
+     - 3.336 ns, spread 0.627 ns
+   * - ``clk_core`` skew, ``make clock-tree``
+     - not run
+     - 0.821 ns (failed)
+   * - PHY isolation, whole 50 um box
+     - failed (r12i)
+     - passed
+   * - hyperframe latencies
+     - 7 and 9
+     - 7 and 9
+
+The own checks on r12m: four-state check, scan shift (16 chains, 5,932
+flops), PHY slack, PHY isolation, level outputs and their cases, and the
+survivors' proofs passed. ``make clock-tree`` failed on skew: the PHY's
+``tx_clk`` pin sees ``clk_core`` at 2.428 ns against 3.249 ns at the latest
+register (0.821 ns, at most 0.6 ns). The capture simulation's search of
+1,024 candidates left crossing 65 (``u_rmii_mac.sent_toggle_q`` into its
+synchroniser) without a source change, and it needed more candidates than
+the bench's limit. Commit 427e3dd raised the limit to 4,096 and release
+1.2's search to 2,048 candidates, with which five patterns change all 73
+crossings and 29,660 bits match at both corners with routed delays (CAPTURE
+SIM PASS, 1,077 s). The area targets on r12m (``make r12-targets``)::
+
+    MISS  repair cell area, um2             75836 -> 47125      (at most half)
+    met   shift insertion, slow, ns         5.061 -> 3.336      (at most 3.5)
+    MISS  shift spread, slow, ns            1.958 -> 0.627      (at most 0.6)
+
+Still open after these runs: the slew of that one net, the PHY pin's early
+clock against the 0.6 ns skew of ``make clock-tree``, the 0.627 ns spread of
+the registers in the test modes, and the repair area (signoff/pending).
