@@ -537,6 +537,11 @@ carry no transition limit, so no repair had looked at it. Commit 9b348c6 set
 capacitance factor of 1.12). With 2.2 ns the ECO found 13 slew violations
 instead of 9 and inserted 18 buffers, but left this net as it was, and run
 r12m (the working folder's ECO and GDS again at d5a8bbd) reads 2.834 ns there.
+A third attempt, run on r12m's routed database and not committed, put a
+``sg13g2_buf_4`` beside the driver of each core net whose loads were still
+over 2.2 ns after ``repair_design``. It found none (``0 nets buffered for
+slew``), so the ECO's own timing reads this net below 2.2 ns after the
+repair, and the attempt was stopped there.
 
 Run r12l is a clean clone: ``make r12-signoff SIGNOFF_FLAGS=--record`` from
 synthesis at commit ac43423, stopped in its ECO, and run again after pulling

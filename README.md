@@ -110,8 +110,10 @@ Open in release 1.2, and why:
 - Slew: one `sg13g2_nand3_1` in the HDLC queue drives a 374 um net around
   the HDLC SRAMs at 2.834 ns at the slow corner against 2.507 ns. The flow's
   extraction gives 2.49 ns, and repair_design in the ECO left the net as it
-  was with transition limits of 2.507 and 2.2 ns. The next attempt is a
-  buffer after its driver by script.
+  was with transition limits of 2.507 and 2.2 ns. A third attempt, a script
+  that buffers every core net still over 2.2 ns after repair_design, found
+  no such net in the ECO's own timing and was not kept. Why the ECO's timing
+  reads this net below the limit is not known yet.
 - `clk_core` skew (own check): the PHY's `tx_clk` pin comes 0.821 ns before
   the latest register at the slow corner. The branch balancing does not take
   the PHY pin as a branch. The registers alone spread 0.627 ns in shift and
