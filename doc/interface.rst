@@ -308,9 +308,8 @@ word, and the bits above it are 0. At 614.4 Mbit/s only the low byte exists.
      - stored only
 
 The transmitted HFN and BFN are those of the hyperframe being received, so
-the chip's frame numbering follows the far end. Without sync the chip sends
-the last HFN and BFN that it received, in every hyperframe until sync
-returns. The transmitted L1 bits are
+the chip's frame numbering follows the far end. Without sync the HFN and BFN
+that the chip sends are not defined. The transmitted L1 bits are
 ``L1_TX[0]`` as reset request, ``L1_TX[2]`` as SDI, local LOS, local LOF, and
 RAI = local LOS or local LOF.
 
