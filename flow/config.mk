@@ -94,6 +94,7 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 export CLOCK_BALANCE_TCL = $(PROJECT_DIR)/flow/clock_balance.tcl
+export CLOCK_BRANCHES_TCL = $(PROJECT_DIR)/flow/clock_branches.tcl
 # The flow drops SDC_FILE after synthesis, so the clock-tree hook finds it here
 export TIMING_SDC = $(SDC_FILE)
 # Extracted hold at the fast corner came out 0.06 ns below the flow's figure at 0.05

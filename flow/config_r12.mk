@@ -38,12 +38,19 @@ export PORT_TAP_GAIN = 0.4
 # The fanout trees name each buffer's output net as the buffer, which the final
 # netlist cannot carry, so the ECO renames those nets first.
 export ECO_RENAME_NETS = 1
+# Sign-off's capacitance at the slow and fast corners, against the extraction rules'
+# nominal, by which the ECO scales its extraction for each corner
+export ECO_CAP_SCALE_SLOW = 1.12
+export ECO_CAP_SCALE_FAST = 0.88
+# The clk_core branches are balanced again on the extracted wires, to within 0.5 ns of
+# the latest register, which leaves 0.1 ns of the skew limit for the wires that the
+# ECO routes again.
+export CLOCK_BALANCE_ROUTED_TCL = $(PROJECT_DIR)/flow/clock_balance_routed.tcl
+export CLOCK_BALANCE_ROUTED_WINDOW = 0.5
 # The test clock taps were set on the placement estimate, and the routed domain trees
 # came out up to 0.29 ns late (run r12e), so the ECO takes buffers out in front of
 # the late muxes first.
 export TEST_CLOCK_TRIM_TCL = $(PROJECT_DIR)/flow/test_clock_trim.tcl
-# A nand3_1 drove 374 um around the HDLC SRAMs at 2.778 ns, over the delay tables'
-# 2.507 ns at which sign-off stops, and no repair saw it (run r12k). The flow's own
-# extraction gave 2.49 ns, since sign-off scales its capacitance by 1.12 at the slow
-# corner, so the limit here is 2.507 / 1.12, rounded down.
-export ECO_MAX_TRANSITION = 2.2
+# The kit's input pins have no transition limit of their own, and sign-off holds them
+# to the range of their delay tables at the slow corner.
+export ECO_MAX_TRANSITION = 2.507

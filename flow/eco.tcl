@@ -1,43 +1,55 @@
-# ECO on the routed chip: slew and hold repair with extracted parasitics
+# ECO on the routed chip: clock balance, slew and hold repair with extracted parasitics
 
-# The routed database of the base run comes in as this variant's 6_1_fill.odb, and the
-# repaired one leaves under the same name for the final report and the GDS.
+# flow/eco_extract.tcl has renamed the nets of the base run's routed database, written
+# it as this variant's 6_1_fill.odb and extracted it into ECO_SPEF. The repaired
+# database leaves under the same name for the final report and the GDS.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 set_propagated_clock [all_clocks]
 
+set block [ord::get_db_block]
+
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
 # Parasitics
-# The extracted ones time every net that the ECO leaves alone. The placement estimate
-# underneath is what the repairs use for the nets they make or change: without it they
-# fall back to wire-load models, and a fanout split once drove an SRAM pin 340 um away
-# from a buf_1 (1.65 ns of slew).
-estimate_parasitics -placement
-read_spef $::env(ECO_SPEF)
+# Sign-off extracts with the same rules and scales the capacitance by 1.12 at the slow
+# corner (maximum RC) and by 0.88 at the fast one (minimum RC). With the nominal
+# extraction at both, a nand3_1 that drives 374 um around the HDLC SRAMs read 2.49 ns
+# of slew here and 2.834 ns in sign-off, over the delay tables' 2.507 ns (run r12l).
+# Each corner therefore reads a copy of ECO_SPEF scaled as sign-off scales it.
+# The repairs estimate every net that they make or change from global routing. The
+# placement estimate, which they used before, takes a net's Steiner tree across the
+# SRAMs: once the repair had upsized a load of that nand3_1, it judged the net at 1.00
+# ns and left it, although its wire runs round them.
+estimate_parasitics -global_routing
+foreach corner {slow fast} scale [list $::env(ECO_CAP_SCALE_SLOW) $::env(ECO_CAP_SCALE_FAST)] {
+  set scaled $::env(RESULTS_DIR)/6_0_eco_$corner.spef
+  exec sed "0,/^\\*C_UNIT 1 PF\$/s//*C_UNIT $scale PF/" $::env(ECO_SPEF) > $scaled
+  if { [catch { exec grep -m 1 -c "^\\*C_UNIT $scale PF\$" $scaled }] } {
+    utl::error FLW 330 "$::env(ECO_SPEF) has no C_UNIT line of 1 PF to scale."
+  }
+  read_spef -corner $corner $scaled
+}
 
 puts "before the ECO"
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
-set block [ord::get_db_block]
-
-# Net names apart from cell names
-# Yosys refuses a netlist in which a net bears a cell's name, and the fanout trees of
-# release 1.2 name each buffer and its output net alike. Each such net takes a suffix.
-if { [info exists ::env(ECO_RENAME_NETS)] } {
-  set renamed 0
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if { [$block findInst $name] eq "NULL" } {
-      continue
-    }
-    if { [$block findNet ${name}_net] ne "NULL" } {
-      utl::error FLW 321 "Net $name shares a cell's name, and ${name}_net exists."
-    }
-    $net rename ${name}_net
-    incr renamed
+# The detailed placer places each buffer that the repairs insert, and is set up here
+# with every cell locked, so that nothing moves.
+set locked {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] == "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
-  utl::info FLW 320 "$renamed nets renamed apart from cells of the same name."
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 
 # Cells and nets before the edits
@@ -58,15 +70,14 @@ foreach net [$block getNets] {
 }
 
 # Repairs
+if { [info exists ::env(CLOCK_BALANCE_ROUTED_TCL)] } {
+  source $::env(CLOCK_BALANCE_ROUTED_TCL)
+}
 if { [info exists ::env(TEST_CLOCK_TRIM_TCL)] } {
   source $::env(TEST_CLOCK_TRIM_TCL)
 }
-remove_fillers
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
 # The kit's input pins carry no transition limit, and sign-off holds them to the range
-# of their delay tables (2.507 ns at the slow corner), so the ECO can set a limit of its
-# own below that range.
+# of their delay tables (2.507 ns at the slow corner).
 if { [info exists ::env(ECO_MAX_TRANSITION)] } {
   set_max_transition $::env(ECO_MAX_TRANSITION) [current_design]
 }
@@ -151,12 +162,15 @@ foreach net [$block getNets] {
       }
     }
   }
-  if { $changed && [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
+  if { $changed } {
     incr rerouted
+    # incremental global routing may have taken the wire off already
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
 }
-utl::info FLW 301 "$rerouted nets routed again after the ECO."
+utl::info FLW 301 "$rerouted nets changed by the ECO are routed again."
 global_route -end_incremental
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]

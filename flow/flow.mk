@@ -50,18 +50,21 @@ flow-final: flow-sources
 	$(MAKE) --no-print-directory flow-gds
 
 # ECO on the routed database
-# flow/eco.tcl repairs slew and hold with the base run's extracted parasitics and
-# routes the changed nets again. Its database is the next variant's 6_1_fill.odb, from
-# which the flow writes the final report, netlist, SPEF and merged GDS.
+# flow/eco_extract.tcl renames nets and extracts the base run's routed database as
+# the next variant's 6_1_fill.odb. flow/eco.tcl balances the clock, repairs slew and
+# hold with that extraction and routes the changed nets again, and the flow writes the
+# final report, netlist, SPEF and merged GDS from its database.
 ECO_VARIANT = eco
 FINAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/amaryllis/$(ECO_VARIANT)
 ECO_HOLD_MARGIN = 0.1
 ECO_MAKE = $(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT)
+ECO_SPEF = $(CURDIR)/$(FINAL_RESULTS)/6_0_extract.spef
 flow-eco:
 	mkdir -p $(FINAL_RESULTS)
 	cp $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_1_fill.sdc $(FINAL_RESULTS)/
+	$(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_extract ECO_SPEF=$(ECO_SPEF)
 	$(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_SPEF=$(CURDIR)/$(FLOW_RESULTS)/6_final.spef ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	  ECO_SPEF=$(ECO_SPEF) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 	$(ECO_MAKE) do-6_report do-gds
 
 # Seal ring and fill

@@ -17,9 +17,11 @@ foreach sram $srams {
   lappend slow_libs $sram_views/${sram}_slow_1p08V_125C.lib
   lappend fast_libs $sram_views/${sram}_fast_1p32V_m55C.lib
 }
+# Sign-off scales one extraction's capacitance by 1.12 at the slow corner (maximum RC)
+# and by 0.88 at the fast one (minimum RC).
 set corners [dict create \
-  slow [dict create name slow_1p08V_125C libs $slow_libs] \
-  fast [dict create name fast_1p32V_m40C libs $fast_libs]]
+  slow [dict create name slow_1p08V_125C libs $slow_libs capacitance_unit 1.12] \
+  fast [dict create name fast_1p32V_m40C libs $fast_libs capacitance_unit 0.88]]
 
 # Each corner runs in an openroad session of its own, because with several corners
 # loaded OpenSTA mixes their latencies on generated clocks. The parent only collects
@@ -55,10 +57,14 @@ proc load_corner { corner } {
   set database [expr { [info exists ::env(ODB_FILE)] ? $::env(ODB_FILE) : "$results/4_cts.odb" }]
   set constraints [expr { [info exists ::env(TIMING_SDC)] ? $::env(TIMING_SDC) : "constraints/amaryllis_func.sdc" }]
   set inputs [concat [dict get $corners $corner libs] [list $database $constraints]]
-  # "{corner}" in SPEF_FILE stands for the corner's name, for one extraction a corner
+  # "{corner}" in SPEF_FILE stands for the corner's name, for one extraction a corner,
+  # read as it stands. A single extraction is read from a copy scaled as sign-off
+  # scales it.
   set parasitics "placement estimate"
+  set scale 0
   if { [info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne "" } {
     set parasitics [string map [list "{corner}" [dict get $corners $corner name]] $::env(SPEF_FILE)]
+    set scale [expr { $parasitics eq $::env(SPEF_FILE) }]
     lappend inputs $parasitics
   }
   foreach file $inputs {
@@ -81,6 +87,18 @@ proc load_corner { corner } {
   if { $parasitics eq "placement estimate" } {
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
     estimate_parasitics -placement
+  } elseif { $scale } {
+    set unit [dict get $corners $corner capacitance_unit]
+    set temporary [expr { [info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp" }]
+    set scaled [file join $temporary timing_corner_[pid]_$corner.spef]
+    exec sed "0,/^\\*C_UNIT 1 PF\$/s//*C_UNIT $unit PF/" $parasitics > $scaled
+    if { [catch { exec grep -m 1 -c "^\\*C_UNIT $unit PF\$" $scaled }] } {
+      file delete $scaled
+      give_up "no C_UNIT line of 1 PF in $parasitics"
+    }
+    read_spef $scaled
+    file delete $scaled
+    set parasitics "$parasitics, capacitance scaled by $unit"
   } else {
     read_spef $parasitics
   }
