@@ -129,6 +129,68 @@ report_worst_slack -max
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
 
+# Pins that the repairs leave over their slew limit
+# repair_design mends a load's slew by shortening the wire to it, and so leaves a pin
+# whose slew comes from a weak driver or a slow input on a short net: an SRAM address
+# pin behind an o21ai_1 read 0.608 ns against its 0.5952 ns (run r12n). After the
+# repairs, every pin over its limit at any corner, other than a pad's or a port, is
+# mended with a buffer: an input takes one right in front of it, a driver one right
+# after it. The extraction still times every net that the repairs left alone.
+proc eco_slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if { ![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name] } {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if { [llength $pin] == 0 } {
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    }
+    if { [llength $pin] == 0 } {
+      if { [llength [get_ports -quiet $name]] == 0 } {
+        utl::error FLW 352 "Slew violator $name is neither a pin nor a port."
+      }
+      continue
+    }
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if { [string match sg13g2_IOPad* $master] || [string match bondpad* $master] } {
+      continue
+    }
+    lappend pins $pin
+  }
+  return [lsort -unique $pins]
+}
+set slew_buffers 0
+for { set round 0 } { $round < 3 } { incr round } {
+  set violators [eco_slew_violators]
+  utl::info FLW 350 "Slew round $round: [llength $violators] pins over their limit."
+  if { [llength $violators] == 0 } {
+    break
+  }
+  set index 0
+  foreach pin $violators {
+    set iterm [sta::sta_to_db_pin $pin]
+    set box [$iterm getBBox]
+    set location [list [ord::dbu_to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]] \
+      [ord::dbu_to_microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]]
+    set name eco_slew_${round}_$index
+    utl::info FLW 351 "[get_full_name $pin] ([get_property $pin direction]) takes buffer $name."
+    if { [get_property $pin direction] eq "output" } {
+      insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets -of_objects $pin] -location $location \
+        -buffer_name $name -net_name $name
+    } else {
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin -location $location \
+        -buffer_name $name -net_name $name
+    }
+    incr index
+    incr slew_buffers
+  }
+}
+utl::info FLW 353 "$slew_buffers buffers for pins over their slew limit."
+
 # Legalisation of new and resized cells only
 set locked {}
 foreach inst [$block getInsts] {
