@@ -15,14 +15,13 @@ global_route -start_incremental
 
 # Parasitics
 # Sign-off extracts with the same rules and scales the capacitance by 1.12 at the slow
-# corner (maximum RC) and by 0.88 at the fast one (minimum RC). With the nominal
-# extraction at both, a nand3_1 that drives 374 um around the HDLC SRAMs read 2.49 ns
-# of slew here and 2.834 ns in sign-off, over the delay tables' 2.507 ns (run r12l).
-# Each corner therefore reads a copy of ECO_SPEF scaled as sign-off scales it.
-# The repairs estimate every net that they make or change from global routing. The
-# placement estimate, which they used before, takes a net's Steiner tree across the
-# SRAMs: once the repair had upsized a load of that nand3_1, it judged the net at 1.00
-# ns and left it, although its wire runs round them.
+# corner (maximum RC) and by 0.88 at the fast one (minimum RC), so each corner here
+# reads a copy of ECO_SPEF scaled in the same way. At nominal capacitance a nand3_1
+# that drives 374 um round the HDLC SRAMs reads 2.49 ns of slew, and sign-off 2.834 ns,
+# over the delay tables' 2.507 ns (run r12l).
+# The repairs estimate each net that they make or change from global routing, which
+# follows a net round the SRAMs. The placement estimate takes its Steiner tree across
+# them, and judged that nand3_1's net at 1.00 ns once a load of it had been upsized.
 estimate_parasitics -global_routing
 foreach corner {slow fast} scale [list $::env(ECO_CAP_SCALE_SLOW) $::env(ECO_CAP_SCALE_FAST)] {
   set scaled $::env(RESULTS_DIR)/6_0_eco_$corner.spef
@@ -131,11 +130,11 @@ unset_case_analysis [get_ports scan_en]
 
 # Pins that the repairs leave over their slew limit
 # repair_design mends a load's slew by shortening the wire to it, and so leaves a pin
-# whose slew comes from a weak driver or a slow input on a short net: an SRAM address
-# pin behind an o21ai_1 read 0.608 ns against its 0.5952 ns (run r12n). After the
-# repairs, every pin over its limit at any corner, other than a pad's or a port, is
-# mended with a buffer: an input takes one right in front of it, a driver one right
-# after it. The extraction still times every net that the repairs left alone.
+# whose slew comes from a weak driver or a slow input on a short net, such as an SRAM
+# address pin behind an o21ai_1 at 0.608 ns against its 0.5952 ns (run r12n). After
+# the repairs, every pin over its limit at any corner, other than a pad's or a port,
+# takes a buffer: an input right in front of it, a driver right after it. The
+# extraction still times every net that the repairs left alone.
 proc eco_slew_violators {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
