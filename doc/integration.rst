@@ -915,18 +915,19 @@ a Metal3 lane to the west-edge signal pins, one to the east-edge analog pins
 and the TopMetal2 straps that reach its VDD and VSS. No fill lies between the
 box and the east die edge over the box's height, where the analog nets run
 to their pads. ``make phy-isolation`` (``scripts/check_phy_isolation.py``)
-checks the whole 50 um box on the final GDS. On run ``r12l`` it found no
+checks the whole 50 um box on the final GDS. On run ``r12p`` it found no
 instance in the box, no shape there other than the 37 wire shapes to the
 PHY's own signal pins and the straps that join its VDD and VSS, and each of
 the eight analog nets running only from its PHY pin to its own pad, on Metal2
 to Metal4.
 
 The PHY's timing at its core-side pins, from ``make phy-slack``
-(``scripts/phy_interface_slack.tcl``) on run ``flow6`` with the extracted
-parasitics and the ``func`` constraints, is given below as the worst slack of
-each pin group. Every figure rests on the black-box Liberty in ``views/``.
+(``scripts/phy_interface_slack.tcl``) on release 1.2 (run ``r12p``) with the
+extraction scaled per corner as sign-off scales it and the ``func``
+constraints, is given below as the worst slack of each pin group. Every figure
+rests on the black-box Liberty in ``views/``.
 
-.. list-table:: PHY interface slack (ns), run flow6, resting on the black-box views
+.. list-table:: PHY interface slack (ns), run r12p, resting on the black-box views
    :header-rows: 1
 
    * - pin group
@@ -937,26 +938,26 @@ each pin group. Every figure rests on the black-box Liberty in ``views/``.
      - fast hold
    * - ``rx_data[9:0]``
      - ``rx_clk``, valid 3.6 ns after its edge
-     - 0.856
-     - 3.566
-     - 6.612
-     - 0.109
+     - 1.129
+     - 3.453
+     - 6.743
+     - 0.081
    * - ``tx_data[9:0]``
      - ``tx_clk``, 3.2 ns setup, 0.2 ns hold
-     - 3.150
-     - 0.672
-     - 4.028
-     - 0.141
+     - 2.298
+     - 1.436
+     - 3.714
+     - 0.437
    * - ``rate_sel``, ``tx_enable``, ``rx_enable``, ``loopback``
      - ``tx_clk``, as ``tx_data``
-     - 3.030
-     - 0.671
-     - 3.977
-     - 0.141
+     - 2.277
+     - 0.946
+     - 3.700
+     - 0.238
 
 The status pins ``pll_lock``, ``cdr_lock`` and ``rx_los`` reach only
 synchronisers and have no slack. Their longest path to a first synchroniser
-stage is reported as 7.66 ns at the slow corner and 7.86 ns at the fast one,
+stage is reported as 7.67 ns at the slow corner and 7.87 ns at the fast one,
 within the 8.0 ns bound of the constraints.
 
 The PHY team must confirm these points, which the views and every figure
@@ -1090,8 +1091,13 @@ Hand-off
 --------
 
 ``make flow-final`` runs the flow through its final report, then an ECO on
-the routed database (``flow/eco.tcl``), which repairs the last slew and hold
-misses with the extracted parasitics and routes the changed nets again. The
+the routed database. ``flow/eco_extract.tcl`` renames the nets that share a
+cell's name and extracts the routed chip, and ``flow/eco.tcl`` reads that
+extraction with its capacitance scaled by 1.12 at the slow corner and 0.88 at
+the fast one, as sign-off scales it. With it the ECO balances the
+``clk_core`` branches again (``flow/clock_balance_routed.tcl``, see the
+specification's Clock tree), trims the test clocks, repairs slew, hold and
+any pin still over its slew limit, and routes the changed nets again. The
 flow writes the final report, netlist, SPEF and merged layout from the ECO's
 database, and the GDS is then made in three steps:
 
@@ -1146,8 +1152,8 @@ then writes the hand-off set into ``build/handoff12``.
 The flow extracts one SPEF, with the kit's reference rules, which are nominal.
 ``scripts/handoff_views.tcl`` therefore extracts each corner in a session of
 its own with the same rules and scales resistance and capacitance by 1.11 at
-the slow corner and by 0.89 at the fast one, the spread that sign-off takes for
-its max and min RC. The kit's open min, nominal and max rule sets are not used,
+the slow corner and by 0.89 at the fast one. Sign-off, and the ECO and the own
+timing checks with it, scale the capacitance alone, by 1.12 and 0.88. The kit's open min, nominal and max rule sets are not used,
 because their nominal gives 2.6 times the reference capacitance on this chip
 (778 pF against 296 pF over all nets). Each timing model is written from its
 own corner's SPEF with the ``func`` constraints. The timing models therefore

@@ -1028,7 +1028,7 @@ Static IR drop is at most 3% on each rail. The chip is one level, so the whole
 feed the PHY's digital pins, so the straps between them and the PHY's west
 edge carry the PHY's digital current as well as the link logic's. Sign-off
 measures 0.45% on VDD and 0.39% on VSS with the workload bench's activity
-(run r12l). The PHY's Liberty views carry supply pins but no power figure, so
+(run r12o). The PHY's Liberty views carry supply pins but no power figure, so
 that figure leaves out the PHY's own digital current, for which the PHY team
 has given no figure.
 
@@ -1102,6 +1102,20 @@ of clk_core's latest register. In release 1.2 it took out 8, and every
 register from the ``clk_core`` pad then saw the clock at 3.064 to 3.458 ns in
 shift and capture at the slow corner (run r12e).
 
+The balancing after the tree works on the placement estimate, and the routed
+tree does not keep its order, since the estimate misjudges each branch's
+wires by a different amount. On run r12m the estimate gave the ``clk_core``
+registers 3.088 to 3.574 ns and the PHY's ``tx_clk`` 3.176 ns, and the
+extracted wires 2.709 to 3.336 ns and 2.508 ns. The routed-database ECO
+therefore balances the same branches again (``flow/clock_balance_routed.tcl``),
+the clock gate in front of the PHY among them, on the extraction, with its capacitance
+scaled by 1.12 as sign-off scales it at the slow corner: each clock gate or leaf
+buffer whose earliest sink sees ``clk_core`` more than 0.5 ns before the
+latest register takes a ``sg13g2_buf_2`` in front of its clock input, round
+after round, unless its own latest sink would then pass the latest register.
+In release 1.2 31 branches took 34 buffers, three of them in front of the
+PHY's clock gate.
+
 The falling-edge ``spi_miso`` flop is placed beside the SPI transmit register
 rather than by its pad, so the SPI tree reaches it as an ordinary leaf. Its
 pad path then has half of the 50 ns ``spi_sclk`` period. In shift and capture
@@ -1111,52 +1125,52 @@ placement it ended 1.457 ns after the port registers' mean against at most
 1.2 ns. After the tree, ``flow/port_register_tap.tcl`` moves that inverter's
 input up its tree one clock buffer at a time until the buffers left behind
 add up to 0.4 ns (three levels, 0.431 ns by the placement estimate), and
-sign-off then measures 1.088 ns (run r12l).
+sign-off then measures 1.074 ns (run r12o).
 
 Insertion from the pad is at most 3.5 ns and skew at most 0.6 ns at the slow
 corner over every register clocked from the ``clk_core`` pad, the downlink
 output registers, the ``dl_iq_clk`` toggle flop and the PHY's ``tx_clk``
 included. SRAM clock pins are made early on purpose, as described under
 `Memories`_, and are reported apart. ``scripts/clock_tree_report.tcl`` measures
-all of it on the routed database, and the second full pass
-(``runs/flow2.rst``) gave the figures below.
+all of it on the routed database, with sign-off's scaled extraction, and on
+release 1.2 (run r12p, whose final database equals that of the clean run
+r12o) it gives the figures below.
 
-.. list-table:: Clock trees, slow corner, second full pass
+.. list-table:: Clock trees, slow corner, release 1.2
    :header-rows: 1
 
    * - tree
      - insertion (ns)
      - skew (ns)
      - limit
-   * - ``clk_core``
-     - 3.098
-     - 0.318
+   * - ``clk_core``, registers and ``u_phy/tx_clk``
+     - 3.334
+     - 0.503 (``tx_clk`` at 2.833)
      - 3.5 and 0.6
    * - ``clk_core`` at the SRAM clock pins
-     - 1.92 to 2.01
-     - 0.90 to 1.07 before the read flops
+     - 1.93 to 2.27
+     - 0.71 to 1.18 before the read flops
      - early, by up to about 1 ns
    * - ``rx_clk``
-     - 0.663
-     - 0.021
+     - 0.672
+     - 0.016
      - balanced in its domain
    * - ``ul_iq_clk``
-     - 1.880
-     - 0.263
+     - 1.883
+     - 0.271
      - balanced in its domain
    * - ``rmii_ref_clk``
-     - 2.337
-     - 0.480
+     - 2.495
+     - 0.361
      - balanced in its domain
    * - ``spi_sclk``
-     - 1.838
-     - 0.370
+     - 2.069
+     - 0.289
      - balanced in its domain
 
-Three SRAM clock pins lead their read flops by slightly more than 1 ns
-(``u_cw_rx_ram`` by 1.074 ns), which costs nothing, since address and write
-data have about 5 ns to spare and the worst setup slack of the chip is
-+1.189 ns.
+Two SRAM clock pins lead their read flops by slightly more than 1 ns
+(``u_eth_q0_ram`` port B by 1.183 ns, ``u_cw_rx_ram`` by 1.082 ns), which
+costs nothing, since address and write data have about 5 ns to spare.
 
 Test
 ----

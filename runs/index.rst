@@ -216,3 +216,23 @@ runs/release.rst.
      - clean
      - 31,365, 52.8%
      - runs/r12.rst
+   * - r12n
+     - r12m's base; ECO on the scaled extraction with the routed clock
+       balance (4d7ddec)
+     - sealed and filled GDS, whole sign-off (electrical open on one SRAM pin)
+     - +0.649 / 0 (shift, capture); +0.538 (func)
+     - +0.081 (fast, all modes)
+     - 0
+     - clean
+     - 31,402, 52.8%
+     - runs/r12.rst
+   * - r12p, r12o
+     - r12n with the slew pass (3f98109, r12p); clean clone of a8ae303
+       (r12o), final database equal byte for byte
+     - sealed and filled GDS, whole sign-off (r12o), own checks (r12p)
+     - +0.649 / 0 (shift, capture); +0.538 (func)
+     - +0.081 (fast, all modes)
+     - 0
+     - clean
+     - 31,404, 52.8%
+     - runs/r12.rst

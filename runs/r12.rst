@@ -477,7 +477,7 @@ signal net ran between the core edge and the pads. With the old check the
 same GDS passed (``keep-out 50 um within the core``, ending at x 2,133.60).
 
 RMII receive repair and PHY keep-out (r12j, r12k, r12l)
-------------------------------------------------------
+-------------------------------------------------------
 
 From commit d8a1137 the PHY stands 50.4 um in from the east core edge, so its
 keep-out lies inside the core and the macro placement stops if it does not.
@@ -623,3 +623,157 @@ SIM PASS, 1,077 s). The area targets on r12m (``make r12-targets``)::
 Still open after these runs: the slew of that one net, the PHY pin's early
 clock against the 0.6 ns skew of ``make clock-tree``, the 0.627 ns spread of
 the registers in the test modes, and the repair area (signoff/pending).
+
+Clock balance and slew on the routed chip (r12n, r12p, r12o)
+------------------------------------------------------------
+
+Three targets that r12h had met were missed on r12l and r12m: ``make
+clock-tree`` read 0.821 ns of ``clk_core`` skew with the PHY's ``tx_clk``
+at 2.428 ns, the registers from the ``clk_core`` pad spread 0.627 ns in shift
+and capture, and sign-off's electrical check failed on slew.
+
+**Clock.** Probes on r12m's databases with sign-off's slow-corner extraction
+(``build/signoff/amaryllis-r12/parasitics``) measured every ``clk_core``
+sink by branch. After the tree (``4_cts.odb``, placement estimate) the
+registers saw the clock at 3.088 to 3.574 ns and ``tx_clk`` at 3.176 ns,
+within the balance window of 0.45 ns; on the routed chip they saw it at 2.709
+to 3.336 ns and 2.508 ns. The PHY's clock gate was a branch of
+``flow/clock_balance.tcl`` all along, and so were the gates behind which the
+earliest registers sit (``code_errors_gclk``, ``crc_clk``, ``host_clk``, from
+2.709 ns). The placement estimate misjudges each branch's wires by a
+different amount: it put ``tx_clk`` 0.67 ns later than its routed arrival,
+the latest leaf 0.24 ns. The spread in the test modes is the same one, since
+in shift and capture the domain trees lie within the ``clk_core`` tree's own
+range (2.873 to 3.239 ns). The own clock checks also read the nominal
+extraction at the slow corner, 0.087 ns earlier at the latest register than
+sign-off's.
+
+Commit 4d7ddec balances the same branches again in the ECO, on the extracted
+wires (``flow/clock_balance_routed.tcl``): a branch whose earliest sink is more
+than 0.5 ns before the latest register takes a ``sg13g2_buf_2`` in front of
+its clock input, round after round. ``scripts/timing_corner.tcl`` now reads one
+extraction scaled per corner, as sign-off does, for ``make clock-tree``,
+``make phy-slack`` and the capture SDF. Run r12n (r12m's base, the ECO and
+GDS of commit 4d7ddec)::
+
+    [INFO FLW-0340] 397 clk_core branches with 3313 sinks, of 3313 clock pins below the pad.
+    [INFO FLW-0344] Routed round 0: clk_core sinks up to 3.336 ns, 31 branches more than 0.50 ns earlier take a buffer of about 0.150 ns.
+    [INFO FLW-0344] Routed round 1: clk_core sinks up to 3.336 ns, 2 branches more than 0.50 ns earlier take a buffer of about 0.120 ns.
+    [INFO FLW-0344] Routed round 2: clk_core sinks up to 3.336 ns, 1 branches more than 0.50 ns earlier take a buffer of about 0.110 ns.
+    [INFO FLW-0344] Routed round 3: clk_core sinks up to 3.336 ns, 0 branches more than 0.50 ns earlier take a buffer of about 0.109 ns.
+    [INFO FLW-0345] 34 clock buffers in front of clk_core branches on the routed chip.
+
+and ``make clock-tree`` then read::
+
+    pass  insertion         3.334 at u_core.u_eth_q0.u_write_pointer_sync.stage1_q[5]$_DFF_PN0_/CLK, limit 3.50
+    pass  skew              0.503, from 2.831 at u_core.u_hdlc_tx.crc[10]$_DFF_PN1_/CLK, limit 0.60
+          u_phy/tx_clk      2.833
+
+with a spread of 0.503 ns in shift and capture (``scripts/repair_report.py``).
+
+**Slew.** Sign-off extracts with the flow's rules and writes its slow-corner
+SPEF with ``*C_UNIT 1.12 PF``, its fast one with 0.88; the resistance is the
+same (647.6 ohm on the net in both). The ECO had read the nominal
+extraction at both corners. A probe of the ECO's steps on r12m's base showed
+why ``repair_design`` still left the net: after ``estimate_parasitics
+-placement`` and the SPEF, the pin read 2.49 ns, and the repair upsized its
+load to ``sg13g2_nand2b_2`` and then judged the net on the placement
+estimate, which takes its Steiner tree across the SRAMs::
+
+    net _06096_:  _24435_/A_N sg13g2_nand2b_2, _24432_/C sg13g2_nand3_1, _24431_/Y sg13g2_nand3_1
+    _24435_/A_N ^ 0.20:0.50 v 0.42:1.00
+
+With the estimate taken from global routing, the extraction scaled per corner
+(2.78 ns on that pin) and a limit of 2.507 ns, the same repair buffered the
+net (``wire16435``, ``sg13g2_buf_8``, 0.19 ns at the pin). Commit 4d7ddec
+made that the ECO's way: ``flow/eco_extract.tcl`` renames and extracts the
+routed database, and ``flow/eco.tcl`` reads the extraction scaled as sign-off
+scales it and estimates changed nets from global routing.
+
+Sign-off of r12n ended **SIGNOFF OPEN**, 30 passed, with electrical still
+open on one pin::
+
+    OPEN  electrical   25 of 28 items passed, 309 s
+            fail slew/func/slow_1p08V_125C: 1 pins over; worst u_core.u_hdlc_rx_ram.u_macro/A_ADDR[0] 0.6085 ns (at most 0.5952) ...
+
+That pin had been the fourth of r12l's four (0.613 ns). An ``sg13g2_o21ai_1``
+with a 1.31 ns input slew drives it over a short net, 0.46 ns at its output,
+and ``repair_design`` mends a load's slew only by shortening the wire to it.
+Commit 3f98109 lists, after the repairs, every pin over its limit at any
+corner with the extracted wires, pads and ports aside, and puts a
+``sg13g2_buf_2`` right in front of it (or right after a driver). Run r12p
+(r12m's base again, that ECO)::
+
+    [INFO FLW-0350] Slew round 0: 1 pins over their limit.
+    [INFO FLW-0351] u_core.u_hdlc_rx_ram.u_macro/A_ADDR[0] (input) takes buffer eco_slew_0_0.
+    [INFO FLW-0350] Slew round 1: 0 pins over their limit.
+
+and ``signoff run --only electrical`` on r12p passed every item but the stale
+pending row, which commit 39b7db1 removed.
+
+Run r12o is a clean clone of commit a8ae303 (comments apart, the flow of
+3f98109): ``make r12-signoff SIGNOFF_FLAGS=--record`` on 8 threads, from
+synthesis. Its clock-tree database equals r12m's (``4_cts.odb`` MD5
+58b99cc1af58), so moving the branch procedures into
+``flow/clock_branches.tcl`` changed nothing before routing, and its final
+database equals r12p's byte for byte (``6_final.odb`` MD5 3c08ce1522b1).
+Sign-off ended **SIGNOFF OPEN**, 30 checks passed::
+
+    PASS  electrical   28 of 28 items passed, 733 s
+    OPEN  routing      5 of 6 items passed, 774 s
+    PASS  clocks       27 of 27 items passed, 1027 s
+    SIGNOFF OPEN amaryllis-r12 (not signed off): 30 passed; open: routing; not applicable: frozen, levels, record
+
+The routing row is the ``tool:`` row on the bond pads' TopMetal2 openings,
+tried again here with signoff 1.6d and unchanged. r12o wrote release 1.2's
+rows of runs/signoff.csv. The own checks (``make r12-own-checks`` on r12p)
+passed: four-state check, scan shift, capture simulation (2,048 candidates,
+29,660 bits at both corners, 0 mismatches), clock tree, PHY slack (worst
+0.081 ns, receive hold at the fast corner, now with the scaled extraction),
+PHY isolation, level outputs, the survivors' proofs, floorplan, supply
+points and the hand-off set.
+
+.. list-table:: Before and after, slow corner unless marked
+   :header-rows: 1
+
+   * - figure
+     - r12l (r12m's database)
+     - r12o (r12p's database)
+   * - setup: ``func``; ``shift``, ``capture``
+     - +0.522; +0.650 ns
+     - +0.538; +0.649 ns
+   * - hold, fast, all modes
+     - +0.084 ns
+     - +0.081 ns
+   * - port skew, all modes
+     - 1.088 ns
+     - 1.074 ns
+   * - slew, sign-off
+     - 4 pins over (2.834 ns against 2.507 ns; 0.613 ns against 0.5952 ns)
+     - none over
+   * - ``clk_core`` skew, ``make clock-tree``
+     - 0.821 ns, ``tx_clk`` at 2.428 ns (nominal extraction)
+     - 0.503 ns, ``tx_clk`` at 2.833 ns (scaled extraction)
+   * - test clocks from the pad, shift and capture
+     - 3.336 ns, spread 0.627 ns
+     - 3.334 ns, spread 0.503 ns
+   * - power, typical; clock tree
+     - 64.32; 17.28 mW
+     - 64.43; 17.39 mW
+   * - IR drop, VDD; VSS
+     - 0.45%; 0.39%
+     - 0.45%; 0.39%
+   * - placed cells; utilisation
+     - 31,365; 52.81%
+     - 31,404; 52.82%
+   * - wire
+     - 2,128,182 um
+     - 2,127,441 um
+   * - repair cells
+     - 47,125 um2 (802 delay cells)
+     - 47,327 um2 (793 delay cells)
+   * - hyperframe latencies
+     - 7 and 9
+     - 7 and 9
+
+The repair area stays open (signoff/pending).

@@ -7,7 +7,7 @@ bridges the link's Ethernet channel to RMII and its HDLC channel to an SPI
 host. It is one flat IHP SG13G2 chip at 122.88 MHz in an 80-lead QFN, with
 eight SRAMs, a pad ring and the PHY as a black box whose views are in views/.
 
-![routed chip, release 1.2 (run r12l), the PHY and its keep-out at the east edge](runs/r12_layout.png)
+![routed chip, release 1.2 (run r12p), the PHY and its keep-out at the east edge](runs/r12_layout.png)
 
 The specification is in doc/ (reStructuredText): doc/specification.rst,
 doc/interface.rst (ports, SPI protocol and registers), doc/design_review.rst
@@ -25,18 +25,14 @@ sealed and filled GDS on its own outline (flow/config_r12.mk, r12/r12.mk),
 and signoff/amaryllis-r12.toml, whose design file is r12/design.json, judges
 it.
 
-The chip is **not signed off**. The figures below come from run r12l
-(runs/r12.rst), a clean clone that ran `make r12-signoff` on 8 threads: from synthesis at
-commit ac43423, and after two fixes to the ECO and fill scripts through the
-ECO and GDS again at commit d5a8bbd, whose flow inputs this checkout still
-has. Its final database equals that of run r12m in the working folder byte
-for byte, and the own checks below ran on r12m (the capture simulation with
-the candidate count of commit 427e3dd). Sign-off of `amaryllis-r12`
-ended SIGNOFF FAIL with 29 checks passed, routing open on its `tool:` row
-and electrical failed on one net's slew, which now stands in
-signoff/pending (`signoff run --only electrical` then reads OPEN). The own
-clock-tree check, the test-clock spread and the repair area miss their
-targets (below).
+The chip is **not signed off**. The figures below come from run r12o
+(runs/r12.rst), a clean clone of commit a8ae303 that ran `make r12-signoff`
+on 8 threads, through synthesis, layout, the whole sign-off and the own
+checks, and whose flow inputs this checkout still has. Its final database
+equals that of run r12p in the working folder byte for byte, on which the
+own checks below also ran. Sign-off of `amaryllis-r12` ended SIGNOFF OPEN
+with 30 checks passed: routing is open on its `tool:` row alone (below).
+The repair area misses its target.
 
 What changed from release 1.1, and why (runs/r12_baseline.rst,
 runs/r12.rst, doc/specification.rst):
@@ -70,30 +66,36 @@ runs/r12.rst, doc/specification.rst):
   leaf and ended up to 1.457 ns after the port registers' mean in shift and
   capture, against 1.2 ns. After the tree its inverter moves three clock
   buffers up its tree (`flow/port_register_tap.tcl`).
-- The routed-database ECO repairs slew against a limit of 2.2 ns, since the
-  kit's input pins carry none and sign-off holds them to the delay tables'
-  2.507 ns with 1.12 times the capacitance.
+- The routed-database ECO extracts the routed chip and reads that extraction
+  with its capacitance scaled by 1.12 at the slow corner and 0.88 at the
+  fast one, as sign-off does, and it estimates the nets it changes from
+  global routing rather than placement, which took a net's Steiner tree
+  across the SRAMs. On those wires it balances the `clk_core` branches again
+  (`flow/clock_balance_routed.tcl`), since the placement estimate put the
+  PHY's `tx_clk` 0.67 ns later than its routed arrival, and after its
+  repairs it buffers every pin still over its slew limit. The own timing
+  checks read the extraction scaled in the same way.
 - The outline is 2,483.04 um square, set by the 53% rule.
 
-| target | limit | measured on r12l | source | state |
+| target | limit | measured on r12o | source | state |
 |---|---|---|---|---|
-| setup, slow corner, extracted, all modes | slack >= 0 at 8.138 ns | +0.650 ns (shift, capture), +0.522 ns (func) | sign-off | met |
-| hold, fast corner, all modes | slack >= 0 | +0.084 ns | sign-off | met |
-| port skew, all modes | at most 1.2 ns | 1.088 ns | sign-off clocks | met |
-| PHY receive / transmit windows | 3.6 ns; 3.2 / 0.2 ns | worst slack 0.263 ns (receive hold, fast) | make phy-slack | met |
-| clk_core insertion from the pad | at most 3.5 ns | 3.249 ns | make clock-tree | met |
-| clk_core skew | at most 0.6 ns | 0.821 ns, from `u_phy/tx_clk` at 2.428 ns | make clock-tree | missed |
-| test-mode clocks from the `clk_core` pad, slow | 3.5 ns, spread 0.6 ns | 3.336 ns, spread 0.627 ns | scripts/repair_report.py | spread missed |
-| core utilisation | 53% | 52.81% | sign-off placement | met (outline rule) |
+| setup, slow corner, extracted, all modes | slack >= 0 at 8.138 ns | +0.649 ns (shift, capture), +0.538 ns (func) | sign-off | met |
+| hold, fast corner, all modes | slack >= 0 | +0.081 ns | sign-off | met |
+| port skew, all modes | at most 1.2 ns | 1.074 ns | sign-off clocks | met |
+| PHY receive / transmit windows | 3.6 ns; 3.2 / 0.2 ns | worst slack 0.081 ns (receive hold, fast) | make phy-slack | met |
+| clk_core insertion from the pad | at most 3.5 ns | 3.334 ns | make clock-tree | met |
+| clk_core skew | at most 0.6 ns | 0.503 ns (`u_phy/tx_clk` at 2.833 ns) | make clock-tree | met |
+| test-mode clocks from the `clk_core` pad, slow | 3.5 ns, spread 0.6 ns | 3.334 ns, spread 0.503 ns | scripts/repair_report.py | met |
+| core utilisation | 53% | 52.82% | sign-off placement | met (outline rule) |
 | die area | smaller than release 1.1's 6,282,843 um2 | 6,165,488 um2 (2,483.04 um square) | sign-off goals | met |
-| placed cells | about 31,000 | 31,365 (671,930 um2) | sign-off placement | |
-| repair cells | at most half of release 1.1's 75,836 um2 | 47,125 um2 (4,364 buffers, 802 delay cells) | make r12-targets | missed |
+| placed cells | about 31,000 | 31,404 (672,475 um2) | sign-off placement | |
+| repair cells | at most half of release 1.1's 75,836 um2 | 47,327 um2 (4,379 buffers, 793 delay cells) | make r12-targets | missed |
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5; bond pads on TopMetal2 | sign-off routing | open (tool row) |
 | PHY keep-out and analog nets | nothing within 50 um, pads only | clean on the whole box | make phy-isolation | met |
-| slew, capacitance, fanout | Liberty and SDC | 4 pins of one net at 2.834 ns against 2.507 ns, slow corner | sign-off electrical | missed (pending) |
+| slew, capacitance, fanout | Liberty and SDC | no pin over | sign-off electrical | met |
 | DRC | no marker | clean (extra rules not run) | sign-off | met |
 | LVS | clean | clean | sign-off | met |
-| power | at most 66.05 mW (release 1.1) | 64.32 mW, clock tree 17.28 mW, typical, test=workload | sign-off | met |
+| power | at most 66.05 mW (release 1.1) | 64.43 mW, clock tree 17.39 mW, typical, test=workload | sign-off | met |
 | static IR drop | 3% per rail | 0.45% VDD, 0.39% VSS, without the PHY's own digital current | sign-off | met |
 | bench, gate-level simulation | every run | 12 of 12 on RTL; 24 of 24 on netlists | sign-off | met |
 | faults | each caught | 2 of 2 (alarm settle, RMII reset values) | sign-off faults | met |
@@ -107,18 +109,7 @@ runs/r12.rst, doc/specification.rst):
 
 Open in release 1.2, and why:
 
-- Slew: one `sg13g2_nand3_1` in the HDLC queue drives a 374 um net around
-  the HDLC SRAMs at 2.834 ns at the slow corner against 2.507 ns. The flow's
-  extraction gives 2.49 ns, and repair_design in the ECO left the net as it
-  was with transition limits of 2.507 and 2.2 ns. A third attempt, a script
-  that buffers every core net still over 2.2 ns after repair_design, found
-  no such net in the ECO's own timing and was not kept. Why the ECO's timing
-  reads this net below the limit is not known yet.
-- `clk_core` skew (own check): the PHY's `tx_clk` pin comes 0.821 ns before
-  the latest register at the slow corner. The branch balancing does not take
-  the PHY pin as a branch. The registers alone spread 0.627 ns in shift and
-  capture against 0.6 ns (run r12g: 0.571 ns). Neither is analysed yet.
-- Repair area: 47,125 um2 against 37,918 um2. The buffers that the Liberty
+- Repair area: 47,327 um2 against 37,918 um2. The buffers that the Liberty
   fanout limit of 8 asks for on wide nets stay, and four attempts are
   recorded in runs/r12.rst.
 - `amaryllis-r12:routing:top_layer` (a `tool:` row): sign-off counts the 64
@@ -135,6 +126,13 @@ Open in release 1.2, and why:
   runs, so a frame sent in state E would go unseen there (test=resets watches
   from the start).
 - The release run (`signoff run --release`) has not been run on release 1.2.
+- The clock balancing after the tree still works on the placement estimate,
+  which misjudges branches by up to 0.67 ns; the ECO's balancing on the
+  routed wires takes up the rest, with 34 buffers.
+- The hand-off views (`scripts/handoff_views.tcl`) scale both resistance and
+  capacitance by 1.11 and 0.89 at the slow and fast corners, while sign-off,
+  the ECO and the own timing checks scale the capacitance alone by 1.12 and
+  0.88.
 
 ## Releases 1.0 and 1.1
 
