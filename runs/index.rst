@@ -229,7 +229,7 @@ runs/release.rst.
    * - r12p, r12o
      - r12n with the slew pass (3f98109, r12p); clean clone of a8ae303
        (r12o), final database equal byte for byte
-     - sealed and filled GDS, whole sign-off (r12o), own checks (r12p)
+     - sealed and filled GDS, whole sign-off (r12o), own checks (r12o, r12p)
      - +0.649 / 0 (shift, capture); +0.538 (func)
      - +0.081 (fast, all modes)
      - 0

@@ -726,8 +726,8 @@ Sign-off ended **SIGNOFF OPEN**, 30 checks passed::
 
 The routing row is the ``tool:`` row on the bond pads' TopMetal2 openings,
 tried again here with signoff 1.6d and unchanged. r12o wrote release 1.2's
-rows of runs/signoff.csv. The own checks (``make r12-own-checks`` on r12p)
-passed: four-state check, scan shift, capture simulation (2,048 candidates,
+rows of runs/signoff.csv. The own checks (``make r12-own-checks``, on r12o
+and again on r12p) passed: four-state check, scan shift, capture simulation (2,048 candidates,
 29,660 bits at both corners, 0 mismatches), clock tree, PHY slack (worst
 0.081 ns, receive hold at the fast corner, now with the scaled extraction),
 PHY isolation, level outputs, the survivors' proofs, floorplan, supply
