@@ -675,7 +675,7 @@ follow in order. The FPGA's frame may have any phase against the transmit
 frame. A stream starts only when three words are in the FIFO, and its marked
 word then waits for the next W=1 slot. From the three-word start, the
 two-flop pointer synchroniser and up to one basic frame of waiting, a word is
-held for up to 40 cycles at the worst phase. After the stream restarts on a
+held for up to 41 cycles at the worst phase. After the stream restarts on a
 mark after an error (an FPGA frame without its idle slot, for example), the
 mark waits one basic frame more, so a word is held for up to 66 cycles until
 the next restart or reset of the FIFO. The uplink delay can therefore grow by
