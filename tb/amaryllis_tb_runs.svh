@@ -465,6 +465,20 @@
       expect_latencies(1'b1, what);
       reg_expect(REG_EB_STATUS, 32'h000F_001F, (offset << 16) | 8, {what, ": EB_STATUS comma offset and fill"});
     end
+
+    // A reset of the link datapath clears the offset found before it:
+    // EB_STATUS reads its reset value while cdr_lock holds the receiver,
+    // after SOFT_RESET[1] and after rst_n
+    phy_bench_pkg::cdr_lock = 1'b0;
+    wait_cycles(10);
+    reg_write(REG_SOFT_RESET, 32'h2);
+    wait_cycles(40);
+    reg_expect(REG_EB_STATUS, 32'hFFFF_FFE0, 0, "EB_STATUS after SOFT_RESET[1], the comma offset 9 before it");
+    relink(1'b1, 3, 0, 0.5, 250);
+    wait_sync(4 * HYPERFRAME, "link-up at comma offset 3");
+    reg_expect(REG_EB_STATUS, 32'h000F_0000, 3 << 16, "EB_STATUS comma offset 3 before rst_n");
+    chip_reset();
+    reg_expect(REG_EB_STATUS, 32'hFFFF_FFE0, 0, "EB_STATUS after rst_n, the comma offset 3 before it");
   endtask
 
   // rx_clk off frequency, a rate change and a cdr_lock drop in mid-traffic
