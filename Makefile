@@ -13,7 +13,7 @@ SIGNOFF_THREADS ?= 8
 include flow/flow.mk
 
 .PHONY: ci model cases bench xcheck check-function signoff own-checks scan-shift capture-sim clock-tree \
-        phy-slack phy-isolation views phy-views equiv-survivors check-level-outputs check-level-outputs-cases clean
+        phy-slack phy-isolation drc-topmetal2 views phy-views equiv-survivors check-level-outputs check-level-outputs-cases clean
 
 # The test command of the README: every check that a landing must pass
 # The flow part runs the flow through global placement.
@@ -86,6 +86,10 @@ phy-slack:
 
 phy-isolation:
 	$(PYTHON_EXE) scripts/check_phy_isolation.py --gds $(FINAL_RESULTS)/6_final.gds
+
+# The kit's TopMetal2 rules with the recommended TM2.bR, which sign-off's DRC does not report
+drc-topmetal2:
+	$(PYTHON_EXE) scripts/check_topmetal2.py --gds $(FINAL_RESULTS)/6_final.gds --out build/drc_topmetal2
 
 # Hand-off views of the routed chip: GDS, LEF, Liberty, netlist, SPEF, SDC, PHY views, pad list
 # The flow runs only where its final files are missing, never because of their dates.

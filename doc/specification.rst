@@ -1006,7 +1006,9 @@ Metal1, Metal5, TopMetal1 and TopMetal2, as ``flow/pdn.tcl`` builds it.
      - width and pitch (um)
    * - core ring, joined to the pad ring
      - TopMetal1, TopMetal2
-     - 8.0 wide, 2.0 apart, 4.5 from the core edge
+     - 8.0 wide and 5.0 apart, as the kit's TM2.bR asks beside lines over
+       5.0 wide; 4.5 from the core's east and west edges and 2.4 from its
+       north and south edges
    * - core straps
      - TopMetal1, TopMetal2
      - 2.2 on a 75.6 pitch

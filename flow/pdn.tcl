@@ -39,8 +39,10 @@ odb::dbObstruction_create $block $layer_obj $ko_x0 [$box yMin] [$box xMin] $pins
 odb::dbObstruction_create $block $layer_obj $ko_x0 $pins_y1 [$box xMin] [$box yMax]
 
 # Core grid
+# The ring's lines are 8 um wide, so the kit's TM2.bR asks for 5 um between its two
+# TopMetal2 lines, which run side by side over the whole north and south sides.
 define_pdn_grid -name {core} -voltage_domains {CORE}
-add_pdn_ring -grid {core} -layers {TopMetal1 TopMetal2} -widths {8.0} -spacings {2.0} \
+add_pdn_ring -grid {core} -layers {TopMetal1 TopMetal2} -widths {8.0} -spacings {5.0} \
   -core_offsets {4.5} -connect_to_pads
 add_pdn_stripe -grid {core} -layer {Metal1} -width {0.44} -followpins -extend_to_core_ring
 add_pdn_stripe -grid {core} -layer {TopMetal1} -width {2.2} -pitch {75.6} -offset {13.6} \
