@@ -13,11 +13,11 @@ SIGNOFF_THREADS ?= 8
 include flow/flow.mk
 
 .PHONY: ci model cases bench xcheck check-function signoff own-checks scan-shift capture-sim clock-tree \
-        phy-slack phy-isolation drc-topmetal2 views phy-views equiv-survivors check-level-outputs check-level-outputs-cases clean
+        phy-slack phy-isolation drc-tm2-br drc-tm2-br-cases views phy-views equiv-survivors check-level-outputs check-level-outputs-cases clean
 
 # The test command of the README: every check that a landing must pass
 # The flow part runs the flow through global placement.
-ci: model xcheck check-function check-level-outputs-cases r12-place r12-check-early r12-check-floorplan
+ci: model xcheck check-function check-level-outputs-cases drc-tm2-br-cases r12-place r12-check-early r12-check-floorplan
 
 # Reference model self-test and the directed cases it generates
 model:
@@ -87,9 +87,17 @@ phy-slack:
 phy-isolation:
 	$(PYTHON_EXE) scripts/check_phy_isolation.py --gds $(FINAL_RESULTS)/6_final.gds
 
-# The kit's TopMetal2 rules with the recommended TM2.bR, which sign-off's DRC does not report
-drc-topmetal2:
-	$(PYTHON_EXE) scripts/check_topmetal2.py --gds $(FINAL_RESULTS)/6_final.gds --out build/drc_topmetal2
+# The kit's recommended rule TM2.bR as its text states it, on the final GDS
+drc-tm2-br:
+	$(PYTHON_EXE) scripts/check_tm2_br.py --gds $(FINAL_RESULTS)/6_final.gds
+
+# The same check on a good layout and on one with the core ring of commit 0a37ef1
+drc-tm2-br-cases:
+	$(PYTHON_EXE) tests/cases/tm2_br_cases.py build/tm2_br
+	$(PYTHON_EXE) scripts/check_tm2_br.py --gds build/tm2_br/tm2_br_good.gds
+	! $(PYTHON_EXE) scripts/check_tm2_br.py --gds build/tm2_br/tm2_br_bad.gds > build/tm2_br/bad.log
+	grep -q "^FAIL  TM2.bR at (1241.52, 338.04) in amaryllis_chip: 2.00 um over a run of 1818.33 um" build/tm2_br/bad.log
+	grep -q "^2 markers of TM2.bR" build/tm2_br/bad.log
 
 # Hand-off views of the routed chip: GDS, LEF, Liberty, netlist, SPEF, SDC, PHY views, pad list
 # The flow runs only where its final files are missing, never because of their dates.

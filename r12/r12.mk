@@ -53,7 +53,7 @@ r12-own-checks:
 	XCHECK_BUILD=$(CURDIR)/build/r12/xcheck sh scripts/xcheck.sh
 	SCAN_BUILD=$(CURDIR)/build/r12/scan $(R12_MAKE) scan-shift
 	CAPTURE_BUILD=$(CURDIR)/build/r12/capture CAPTURE_CANDIDATES=2048 $(R12_MAKE) capture-sim
-	$(R12_MAKE) clock-tree phy-slack phy-isolation drc-topmetal2 check-level-outputs check-level-outputs-cases
+	$(R12_MAKE) clock-tree phy-slack phy-isolation drc-tm2-br drc-tm2-br-cases check-level-outputs check-level-outputs-cases
 	$(MAKE) --no-print-directory equiv-survivors
 	$(PYTHON_EXE) scripts/check_floorplan.py --odb $(R12_RESULTS)/eco/6_final.odb --config flow/config_r12.mk
 	$(MAKE) --no-print-directory r12-power views12
