@@ -915,19 +915,19 @@ a Metal3 lane to the west-edge signal pins, one to the east-edge analog pins
 and the TopMetal2 straps that reach its VDD and VSS. No fill lies between the
 box and the east die edge over the box's height, where the analog nets run
 to their pads. ``make phy-isolation`` (``scripts/check_phy_isolation.py``)
-checks the whole 50 um box on the final GDS. On run ``r12p`` it found no
+checks the whole 50 um box on the final GDS. On run ``r12q`` it found no
 instance in the box, no shape there other than the 37 wire shapes to the
 PHY's own signal pins and the straps that join its VDD and VSS, and each of
 the eight analog nets running only from its PHY pin to its own pad, on Metal2
 to Metal4.
 
 The PHY's timing at its core-side pins, from ``make phy-slack``
-(``scripts/phy_interface_slack.tcl``) on release 1.2 (run ``r12p``) with the
+(``scripts/phy_interface_slack.tcl``) on release 1.2 (run ``r12q``) with the
 extraction scaled per corner as sign-off scales it and the ``func``
 constraints, is given below as the worst slack of each pin group. Every figure
 rests on the black-box Liberty in ``views/``.
 
-.. list-table:: PHY interface slack (ns), run r12p, resting on the black-box views
+.. list-table:: PHY interface slack (ns), run r12q, resting on the black-box views
    :header-rows: 1
 
    * - pin group
@@ -938,22 +938,22 @@ rests on the black-box Liberty in ``views/``.
      - fast hold
    * - ``rx_data[9:0]``
      - ``rx_clk``, valid 3.6 ns after its edge
-     - 1.129
-     - 3.453
-     - 6.743
+     - 1.128
+     - 3.454
+     - 6.742
      - 0.081
    * - ``tx_data[9:0]``
      - ``tx_clk``, 3.2 ns setup, 0.2 ns hold
-     - 2.298
-     - 1.436
-     - 3.714
-     - 0.437
+     - 2.302
+     - 1.434
+     - 3.716
+     - 0.436
    * - ``rate_sel``, ``tx_enable``, ``rx_enable``, ``loopback``
      - ``tx_clk``, as ``tx_data``
-     - 2.277
-     - 0.946
+     - 2.278
+     - 0.942
      - 3.700
-     - 0.238
+     - 0.235
 
 The status pins ``pll_lock``, ``cdr_lock`` and ``rx_los`` reach only
 synchronisers and have no slack. Their longest path to a first synchroniser

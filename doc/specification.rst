@@ -1029,8 +1029,8 @@ Static IR drop is at most 3% on each rail. The chip is one level, so the whole
 3% (36 mV at 1.2 V) is the core's, measured from the pads. The east pads also
 feed the PHY's digital pins, so the straps between them and the PHY's west
 edge carry the PHY's digital current as well as the link logic's. Sign-off
-measures 0.45% on VDD and 0.39% on VSS with the workload bench's activity
-(run r12o). The PHY's Liberty views carry supply pins but no power figure, so
+measures 0.46% on VDD and 0.39% on VSS with the workload bench's activity
+(run r12q). The PHY's Liberty views carry supply pins but no power figure, so
 that figure leaves out the PHY's own digital current, for which the PHY team
 has given no figure.
 
@@ -1127,7 +1127,7 @@ placement it ended 1.457 ns after the port registers' mean against at most
 1.2 ns. After the tree, ``flow/port_register_tap.tcl`` moves that inverter's
 input up its tree one clock buffer at a time until the buffers left behind
 add up to 0.4 ns (three levels, 0.431 ns by the placement estimate), and
-sign-off then measures 1.074 ns (run r12o).
+sign-off then measures 1.076 ns (run r12q).
 
 Insertion from the pad is at most 3.5 ns and skew at most 0.6 ns at the slow
 corner over every register clocked from the ``clk_core`` pad, the downlink
@@ -1135,8 +1135,7 @@ output registers, the ``dl_iq_clk`` toggle flop and the PHY's ``tx_clk``
 included. SRAM clock pins are made early on purpose, as described under
 `Memories`_, and are reported apart. ``scripts/clock_tree_report.tcl`` measures
 all of it on the routed database, with sign-off's scaled extraction, and on
-release 1.2 (run r12p, whose final database equals that of the clean run
-r12o) it gives the figures below.
+release 1.2 (run r12q) it gives the figures below.
 
 .. list-table:: Clock trees, slow corner, release 1.2
    :header-rows: 1
@@ -1146,8 +1145,8 @@ r12o) it gives the figures below.
      - skew (ns)
      - limit
    * - ``clk_core``, registers and ``u_phy/tx_clk``
-     - 3.334
-     - 0.503 (``tx_clk`` at 2.833)
+     - 3.333
+     - 0.504 (``tx_clk`` at 2.832)
      - 3.5 and 0.6
    * - ``clk_core`` at the SRAM clock pins
      - 1.93 to 2.27
@@ -1155,10 +1154,10 @@ r12o) it gives the figures below.
      - early, by up to about 1 ns
    * - ``rx_clk``
      - 0.672
-     - 0.016
+     - 0.015
      - balanced in its domain
    * - ``ul_iq_clk``
-     - 1.883
+     - 1.882
      - 0.271
      - balanced in its domain
    * - ``rmii_ref_clk``
@@ -1166,12 +1165,12 @@ r12o) it gives the figures below.
      - 0.361
      - balanced in its domain
    * - ``spi_sclk``
-     - 2.069
-     - 0.289
+     - 2.068
+     - 0.288
      - balanced in its domain
 
 Two SRAM clock pins lead their read flops by slightly more than 1 ns
-(``u_eth_q0_ram`` port B by 1.183 ns, ``u_cw_rx_ram`` by 1.082 ns), which
+(``u_eth_q0_ram`` port B by 1.183 ns, ``u_cw_rx_ram`` by 1.084 ns), which
 costs nothing, since address and write data have about 5 ns to spare.
 
 Test

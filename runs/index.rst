@@ -236,3 +236,12 @@ runs/release.rst.
      - clean
      - 31,404, 52.8%
      - runs/r12.rst
+   * - r12q
+     - clean clone of 1002e64: core ring lines 5 um apart for TM2.bR
+     - sealed and filled GDS, whole sign-off, own checks (at 4a83151)
+     - +0.647 / 0 (shift, capture); +0.544 (func)
+     - +0.081 (fast, all modes)
+     - 0
+     - clean; TM2.bR 0 markers (2 at 0a37ef1)
+     - 31,410, 52.8%
+     - runs/r12.rst

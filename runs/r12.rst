@@ -777,3 +777,106 @@ points and the hand-off set.
      - 7 and 9
 
 The repair area stays open (signoff/pending).
+
+Core ring spacing for TM2.bR (r12q)
+-----------------------------------
+
+The core ring's lines are 8 um wide and stood 2 um apart (``flow/pdn.tcl``).
+Along the north and south sides its two TopMetal2 lines ran side by side,
+which breaks the kit's recommended rule TM2.bR: at least 5.0 um beside a
+TopMetal2 line wider than 5.0 um over a parallel run of more than 50.0 um.
+Sign-off's DRC (main rules, ``extra_rules = false``) showed no marker. The
+kit's KLayout deck, run by hand on its ``topmetal2`` table with the
+recommended rules on the sealed GDS of commit 0a37ef1 (rebuilt here, final
+database MD5 3c08ce1522b1 as r12o), logs ``Executing rule TM2.bR`` and
+reports no item: it writes the rule as a separation check between TopMetal2
+and its own parts wider than 5.0 um, and with the default shielding the wide
+line's own coincident edges shield the gap beside it. The same check
+unshielded finds the two gaps. ``scripts/check_tm2_br.py`` runs it
+unshielded and by projection, so that a marker spans the parallel run alone,
+and fails on any gap with a run over 50 um. On that GDS::
+
+    229 TopMetal2 polygons, 177 with parts wider than 5.0 um, 76 gaps under 5.0 um beside them
+    FAIL  TM2.bR at (1241.52, 338.04) in amaryllis_chip: 2.00 um over a run of 1809.16 um
+    FAIL  TM2.bR at (1241.52, 2145.42) in amaryllis_chip: 2.00 um over a run of 1809.16 um
+    2 markers of TM2.bR in build/r12/flow/results/ihp-sg13g2/amaryllis/eco/6_final.gds
+    TM2_BR FAIL
+
+Commit 1002e64 sets the ring's spacing to 5.0 um. The inner (VSS) lines stay
+where they were, 4.5 um from the core's east and west edges and 2.4 um from
+its north and south edges, and the outer (VDD) lines move 3 um out; the pad
+cells' TopMetal2 ends more than 60 um from their core side, so nothing else
+runs beside the ring on that layer. ``make drc-tm2-br-cases`` (in ``make
+ci``) holds the check to a written good layout and to one with the old ring.
+
+Run r12q is a clean clone of commit 1002e64: ``make r12-signoff
+SIGNOFF_FLAGS=--record SIGNOFF_THREADS=6`` on 8 flow threads, from
+synthesis. The netlist of its routed database before the ECO equals that
+of 0a37ef1 rebuilt here (``base/6_final.v``), and the netlists after the ECO
+differ in a few buffers (198 lines of ``eco/6_final.v``), whose cause was not
+traced. Sign-off ended **SIGNOFF OPEN**, 30
+checks passed, routing open on its ``tool:`` row alone (signoff 1.6d, tried
+again and unchanged)::
+
+    OPEN  routing      5 of 6 items passed, 510 s
+    PASS  drc          3 of 3 items passed, 1375 s
+    PASS  ir           2 of 2 items passed, 1445 s
+    SIGNOFF OPEN amaryllis-r12 (not signed off): 30 passed; open: routing; not applicable: frozen, levels, record
+
+Its own checks at commit 1002e64 stopped at the first TopMetal2 check, which
+ran the kit's deck and could not read its run folder (two logs); that check
+was replaced by ``scripts/check_tm2_br.py`` in commit 4a83151, and ``make
+r12-own-checks`` ran again at 4a83151 on the same database and passed
+whole: four-state check, scan shift, capture simulation (2,048 candidates,
+29,660 bits at both corners, 0 mismatches), clock tree, PHY slack (worst
+0.081 ns, receive hold at the fast corner), PHY isolation, TM2.bR and its
+cases, level outputs, the survivors' proofs, floorplan, supply points (equal
+to signoff/amaryllis-r12.power.toml) and the hand-off set::
+
+    0 markers of TM2.bR in build/r12/flow/results/ihp-sg13g2/amaryllis/eco/6_final.gds
+    TM2_BR PASS
+
+.. list-table:: Before and after, slow corner unless marked
+   :header-rows: 1
+
+   * - figure
+     - r12o (ring lines 2 um apart)
+     - r12q (5 um apart)
+   * - TM2.bR markers, ``make drc-tm2-br``
+     - 2 (rebuilt at 0a37ef1)
+     - 0
+   * - setup: ``func``; ``shift``, ``capture``
+     - +0.538; +0.649 ns
+     - +0.544; +0.647 ns
+   * - hold, fast, all modes
+     - +0.081 ns
+     - +0.081 ns
+   * - port skew, all modes
+     - 1.074 ns
+     - 1.076 ns
+   * - ``clk_core`` skew, ``make clock-tree``
+     - 0.503 ns, ``tx_clk`` at 2.833 ns
+     - 0.504 ns, ``tx_clk`` at 2.832 ns
+   * - test clocks from the pad, shift and capture
+     - 3.334 ns, spread 0.503 ns
+     - 3.333 ns, spread 0.504 ns
+   * - power, typical; clock tree
+     - 64.43; 17.39 mW
+     - 64.43; 17.39 mW
+   * - IR drop, VDD; VSS
+     - 0.45%; 0.39%
+     - 0.46%; 0.39%
+   * - placed cells; utilisation
+     - 31,404; 52.82%
+     - 31,410; 52.82%
+   * - wire
+     - 2,127,441 um
+     - 2,127,543 um
+   * - repair cells
+     - 47,327 um2 (793 delay cells)
+     - 47,390 um2 (794 delay cells)
+   * - scan capture, both corners
+     - 29,660 bits, 0 mismatches
+     - 29,660 bits, 0 mismatches
+
+The repair area stays open (signoff/pending).

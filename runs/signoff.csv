@@ -39,17 +39,17 @@ amaryllis-r12,bench_frame_cycles,32
 amaryllis-r12,bench_hf_iq_latency,9
 amaryllis-r12,bench_hf_tx_latency,7
 amaryllis-r12,bench_iq_words_per_frame,15
-amaryllis-r12,cell_area_um2,672475
+amaryllis-r12,cell_area_um2,672536
 amaryllis-r12,core_area_um2,3.17648e+06
 amaryllis-r12,die_area_um2,6.16549e+06
 amaryllis-r12,excepted_endpoints,1502
 amaryllis-r12,exceptions,41
-amaryllis-r12,hold_slack_ns,0.081021
+amaryllis-r12,hold_slack_ns,0.081477
 amaryllis-r12,max_delays_ns,8
 amaryllis-r12,multicycles,3
 amaryllis-r12,period_ns,8.138
-amaryllis-r12,power_mw,64.4342
-amaryllis-r12,setup_slack_ns,0.538332
+amaryllis-r12,power_mw,64.4307
+amaryllis-r12,setup_slack_ns,0.544284
 amaryllis-r12,synth_cells,24266
 amaryllis-r12,timed_endpoints,43250
-amaryllis-r12,wire_length_um,2.12744e+06
+amaryllis-r12,wire_length_um,2.12754e+06

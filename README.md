@@ -25,14 +25,13 @@ sealed and filled GDS on its own outline (flow/config_r12.mk, r12/r12.mk),
 and signoff/amaryllis-r12.toml, whose design file is r12/design.json, judges
 it.
 
-The chip is **not signed off**. The figures below come from run r12o
-(runs/r12.rst), a clean clone of commit a8ae303 that ran `make r12-signoff`
-on 8 threads, through synthesis, layout, the whole sign-off and the own
-checks, and whose flow inputs this checkout still has. Its final database
-equals that of run r12p in the working folder byte for byte, on which the
-own checks below also ran. Sign-off of `amaryllis-r12` ended SIGNOFF OPEN
-with 30 checks passed: routing is open on its `tool:` row alone (below).
-The repair area misses its target.
+The chip is **not signed off**. The figures below come from run r12q
+(runs/r12.rst), a clean clone of commit 1002e64 that ran `make r12-signoff`
+on 8 threads, through synthesis, layout and the whole sign-off, and then
+`make r12-own-checks` at commit 4a83151 on the same database; this
+checkout's flow inputs are those of 1002e64. Sign-off of `amaryllis-r12`
+ended SIGNOFF OPEN with 30 checks passed: routing is open on its `tool:` row
+alone (below). The repair area misses its target.
 
 What changed from release 1.1, and why (runs/r12_baseline.rst,
 runs/r12.rst, doc/specification.rst):
@@ -76,27 +75,34 @@ runs/r12.rst, doc/specification.rst):
   repairs it buffers every pin still over its slew limit. The own timing
   checks read the extraction scaled in the same way.
 - The outline is 2,483.04 um square, set by the 53% rule.
+- Core ring: its two 8 um lines stand 5 um apart. At 2 um, the two
+  TopMetal2 lines along the north and south sides broke the kit's
+  recommended rule TM2.bR (5 um beside a line over 5 um wide over a run of
+  more than 50 um) over a run of 1,809 um, which neither sign-off's DRC nor
+  the kit's KLayout deck reports (below); `scripts/check_tm2_br.py` checks
+  the rule as its text states it.
 
-| target | limit | measured on r12o | source | state |
+| target | limit | measured on r12q | source | state |
 |---|---|---|---|---|
-| setup, slow corner, extracted, all modes | slack >= 0 at 8.138 ns | +0.649 ns (shift, capture), +0.538 ns (func) | sign-off | met |
+| setup, slow corner, extracted, all modes | slack >= 0 at 8.138 ns | +0.647 ns (shift, capture), +0.544 ns (func) | sign-off | met |
 | hold, fast corner, all modes | slack >= 0 | +0.081 ns | sign-off | met |
-| port skew, all modes | at most 1.2 ns | 1.074 ns | sign-off clocks | met |
+| port skew, all modes | at most 1.2 ns | 1.076 ns | sign-off clocks | met |
 | PHY receive / transmit windows | 3.6 ns; 3.2 / 0.2 ns | worst slack 0.081 ns (receive hold, fast) | make phy-slack | met |
-| clk_core insertion from the pad | at most 3.5 ns | 3.334 ns | make clock-tree | met |
-| clk_core skew | at most 0.6 ns | 0.503 ns (`u_phy/tx_clk` at 2.833 ns) | make clock-tree | met |
-| test-mode clocks from the `clk_core` pad, slow | 3.5 ns, spread 0.6 ns | 3.334 ns, spread 0.503 ns | scripts/repair_report.py | met |
+| clk_core insertion from the pad | at most 3.5 ns | 3.333 ns | make clock-tree | met |
+| clk_core skew | at most 0.6 ns | 0.504 ns (`u_phy/tx_clk` at 2.832 ns) | make clock-tree | met |
+| test-mode clocks from the `clk_core` pad, slow | 3.5 ns, spread 0.6 ns | 3.333 ns, spread 0.504 ns | scripts/repair_report.py | met |
 | core utilisation | 53% | 52.82% | sign-off placement | met (outline rule) |
 | die area | smaller than release 1.1's 6,282,843 um2 | 6,165,488 um2 (2,483.04 um square) | sign-off goals | met |
-| placed cells | about 31,000 | 31,404 (672,475 um2) | sign-off placement | |
-| repair cells | at most half of release 1.1's 75,836 um2 | 47,327 um2 (4,379 buffers, 793 delay cells) | make r12-targets | missed |
+| placed cells | about 31,000 | 31,410 (672,536 um2) | sign-off placement | |
+| repair cells | at most half of release 1.1's 75,836 um2 | 47,390 um2 (4,381 buffers, 794 delay cells) | make r12-targets | missed |
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5; bond pads on TopMetal2 | sign-off routing | open (tool row) |
 | PHY keep-out and analog nets | nothing within 50 um, pads only | clean on the whole box | make phy-isolation | met |
 | slew, capacitance, fanout | Liberty and SDC | no pin over | sign-off electrical | met |
 | DRC | no marker | clean (extra rules not run) | sign-off | met |
+| TopMetal2 beside lines over 5 um wide (the kit's TM2.bR) | 5 um over a run of more than 50 um | no marker (2 on the ring at commit 0a37ef1) | make drc-tm2-br | met |
 | LVS | clean | clean | sign-off | met |
 | power | at most 66.05 mW (release 1.1) | 64.43 mW, clock tree 17.39 mW, typical, test=workload | sign-off | met |
-| static IR drop | 3% per rail | 0.45% VDD, 0.39% VSS, without the PHY's own digital current | sign-off | met |
+| static IR drop | 3% per rail | 0.46% VDD, 0.39% VSS, without the PHY's own digital current | sign-off | met |
 | bench, gate-level simulation | every run | 12 of 12 on RTL; 24 of 24 on netlists | sign-off | met |
 | faults | each caught | 2 of 2 (alarm settle, RMII reset values) | sign-off faults | met |
 | coverage | 90% | 98.7% lines, 98.2% branches | sign-off | met |
@@ -109,7 +115,7 @@ runs/r12.rst, doc/specification.rst):
 
 Open in release 1.2, and why:
 
-- Repair area: 47,327 um2 against 37,918 um2. The buffers that the Liberty
+- Repair area: 47,390 um2 against 37,918 um2. The buffers that the Liberty
   fanout limit of 8 asks for on wide nets stay, and four attempts are
   recorded in runs/r12.rst.
 - `amaryllis-r12:routing:top_layer` (a `tool:` row): sign-off counts the 64
@@ -133,6 +139,18 @@ Open in release 1.2, and why:
   capacitance by 1.11 and 0.89 at the slow and fast corners, while sign-off,
   the ECO and the own timing checks scale the capacitance alone by 1.12 and
   0.88.
+- TM2.bR: sign-off's DRC runs without the kit's extra rules and showed no
+  TM2.bR marker on the 2 um ring, and the kit's KLayout deck, run on its
+  topmetal2 table with the recommended rules, finds none there either: its
+  separation check is shielded by the wide line's own edges.
+  `make drc-tm2-br` stands in for that rule alone; the kit's other
+  recommended rules are not run by the project.
+- doc/interface.rst says that the elastic buffer's reset, which also comes
+  while `cdr_lock` is low, clears the comma offset in `EB_STATUS`. The
+  aligner's register is on the link datapath's reset alone (`rst_n`,
+  `SOFT_RESET[1]`), which test=comma checks, so by the RTL's reset wiring
+  (read, not simulated) the offset stays through `SOFT_RESET[0]` and a low
+  `cdr_lock`. The document is not changed here.
 
 ## Releases 1.0 and 1.1
 
@@ -170,7 +188,8 @@ at the same thread count.
 
 This runs the reference model's self-test, the four-state Icarus check,
 `signoff run --only lock,design,bench,coverage,mutants,faults` on release
-1.2's RTL, the level-output check on its good and bad cases, and the flow
+1.2's RTL, the level-output check and the TM2.bR check on their good and
+bad cases, and the flow
 from synthesis through global placement, `signoff run --early` on its placed
 database and its floorplan and scan check. `.ci/run` installs what it needs
 and calls it.
@@ -180,8 +199,8 @@ chip from synthesis to the sealed and filled GDS in build/r12/flow, rebuilt
 only when the content of its inputs changes), `make signoff` or `make
 r12-signoff` (that, the whole sign-off and the own checks), `make
 own-checks` or `make r12-own-checks` (four-state check, scan shift, scan
-capture with routed delays, clock tree, PHY slack and isolation, level
-outputs, the survivors' equivalence proofs, the floorplan check, the IR-drop
+capture with routed delays, clock tree, PHY slack and isolation, TM2.bR,
+level outputs, the survivors' equivalence proofs, the floorplan check, the IR-drop
 source points and the hand-off set), `make r12-repair-report` (repair cells,
 delay-cell classes and test-mode clock arrivals, with `R12_STAGE=4_cts`
 after the clock tree), `make r12-targets` (the area-recovery targets against
