@@ -1131,7 +1131,9 @@ instead of one.
    * - ``EB_STATUS`` (0x000C)
      - [4:0], [15:8], [19:16]
      - elastic-buffer fill, slip count, comma offset. The buffer's reset,
-       which also comes while ``cdr_lock`` is low, clears all three.
+       which also comes while ``cdr_lock`` is low, clears the fill and the
+       slip count but keeps the comma offset, which ``rst_n`` and
+       ``SOFT_RESET[1]`` clear.
    * - ``CODE_ERRORS`` (0x000D)
      - [15:0]
      - code and disparity errors while sync is held

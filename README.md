@@ -145,12 +145,6 @@ Open in release 1.2, and why:
   separation check is shielded by the wide line's own edges.
   `make drc-tm2-br` stands in for that rule alone; the kit's other
   recommended rules are not run by the project.
-- doc/interface.rst says that the elastic buffer's reset, which also comes
-  while `cdr_lock` is low, clears the comma offset in `EB_STATUS`. The
-  aligner's register is on the link datapath's reset alone (`rst_n`,
-  `SOFT_RESET[1]`), which test=comma checks, so by the RTL's reset wiring
-  (read, not simulated) the offset stays through `SOFT_RESET[0]` and a low
-  `cdr_lock`. The document is not changed here.
 
 ## Releases 1.0 and 1.1
 
